@@ -1,0 +1,469 @@
+Haarlem-ALF specification
+=========================
+
+Haarlem-ALF decides, for every 128x128 CTU, which adaptive loop filter set the
+entropy coder signals for luma, Cb and Cr. It takes the CTU's correlation
+statistics, evaluates the distortion of 24 luma and 2 x 8 chroma candidate
+filters in parallel multiply-accumulate lanes, adds a rate term that depends on
+the previous CTU's choice, and sends one 64-bit decision record per CTU. The
+block is one flat level, ``haarlem_alf``, on ASAP7 at 1.06 GHz (SS, 0.63 V,
+100 C). The chip holds four copies, one for each encode pipeline.
+
+Ports, registers and the behaviour seen at them are in the interface
+specification. This document covers the data flow, the number formats, the
+pipeline, clocks and resets, and the physical plan.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   stat stream --> alf_stat_ingest --> alf_stat_store (2 x 256x256, ping-pong)
+                                            |
+   alf_set_store --gather--> alf_cand_table |   (4 x 256x128)
+        ^                         |         v
+        | AXI windows          table row  alf_sequencer --term--> alf_lane x LANES
+   alf_axil_slave <-> alf_regs    +-------------coefficient----->      |
+                                                                 row sums
+                                                                       v
+                                    dec stream <-- alf_decision <-- alf_cost
+
+   pt_in --> alf_pass_through (two fab_clk stages) --> pt_out
+
+A CTU packet arrives on the statistics stream and is written into the free
+bank of the statistics store. When the sequencer takes the CTU, it walks every
+luma class, pass, row and term. Each cycle it reads one statistics word and
+one candidate table row, and hands one 20-bit term to every lane together
+with each lane's own coefficient. A lane multiplies and accumulates one row of
+the correlation matrix against its candidate's filter. At the end of the row
+it passes the 32-bit row sum, together with the filter's coefficient for that
+row, to a holding register. The single outer multiply drains the holding
+registers one per cycle, scales each product by the class exponent and adds it
+to the candidate's 64-bit cost. After the last Cr row the decision adds the
+rate terms, picks the cheapest choice for each component and pushes the
+record into a two-entry output buffer.
+
+At the start of a picture the candidate table is refilled (the gather) from
+the fixed filters, the stored sets and the new set that firmware wrote over
+the AXI4-Lite port. At the end of a picture the new set becomes the newest
+stored set if the picture's commit said it was present.
+
+Number formats
+--------------
+
+============================  ===========================================
+quantity                      format
+============================  ===========================================
+statistics mantissa           signed 20-bit
+class exponent                unsigned 4-bit (0 to 15), one per luma class
+                              and one each for Cb and Cr
+filter coefficient            signed 8-bit, 7 fractional bits (units of 1/128)
+lane row sum                  signed 32-bit
+outer product                 signed 40-bit (8 x 32), shifted left by the
+                              class exponent
+candidate cost                signed 64-bit, two's complement
+rate term                     unsigned 32-bit, added as ``rate << 16``
+============================  ===========================================
+
+Distortion
+~~~~~~~~~~
+
+For a class with autocorrelation matrix R (13x13 for luma, 7x7 for chroma,
+symmetric) and cross-correlation vector y, a filter with real coefficients
+c = C/128 changes the squared error by c'Rc - 2c'y. We scale by 128 x 128 so
+that everything stays in integers:
+
+.. code-block:: text
+
+   16384 (c'Rc - 2c'y) = C'RC - 256 C'y = sum_i C_i r_i
+   r_i = sum_j R_ij C_j - 256 y_i
+
+The lane forms r_i. Its last product of a row is the cross term, the fixed
+weight -2 times y_i, shifted left by 7. The outer multiply forms C_i r_i,
+shifts it left by the class exponent e and adds it to the candidate's cost.
+For one tap with R = 1000, y = 500 and c = 0.5 (C = 64), the lane gives
+r = 64 x 1000 - 256 x 500 = -64,000 and the product is -4,096,000, which is
+-250 x 16384, the true change of -250 scaled. A negative cost means the filter
+helps.
+
+Widths: |R_ij C_j| < 2^19 x 2^7 = 2^26, so 13 products and the cross term
+(2^27) stay below 2^30 and fit the 32-bit row sum. The outer product is below
+2^7 x 2^31 = 2^38 and, shifted by at most 15, below 2^53. A luma cost adds
+25 x 13 = 325 such terms, which stays below 2^62, so the 64-bit cost cannot
+overflow.
+
+Candidates
+~~~~~~~~~~
+
+===========  =================  ===============================================
+component    candidate number   filter
+===========  =================  ===============================================
+luma         0 to 15            fixed set 0 to 15: for each class, the fixed
+                                filter that the class map names
+luma         16 to 22           stored set of age 0 to 6 (16 is the newest)
+luma         23                 the new set
+Cb, Cr       0 to 6             stored set of age 0 to 6
+Cb, Cr       7                  the new set
+===========  =================  ===============================================
+
+A stored candidate of age a is valid when a is less than the stored count (the
+number of set updates since core reset, at most 7). The new-set candidate is
+valid when the picture's commit had the new-set-present bit. Fixed candidates
+are always valid. An invalid candidate is still evaluated but can never be
+chosen. From core reset until the first gather ends, every stored and new
+candidate is masked and the rate terms in use are zero.
+
+Statistics packet
+-----------------
+
+A CTU packet is 232 beats of 256 bits: one header beat and 231 data beats,
+with ``stat_last`` on beat 232.
+
+===============  ==============================================================
+header bits      contents
+===============  ==============================================================
+[15:0]           CTU index, returned in the record
+[16]             first of picture
+[17]             last of picture
+[31:18]          ignored
+[32+4k+3:32+4k]  exponent k: k = 0 to 24 for luma class k, 25 for Cb, 26 for Cr
+[255:140]        ignored
+===============  ==============================================================
+
+Data beat b (1 to 231) is statistics word b-1. A word holds 12 signed 20-bit
+mantissas, slot s in bits [20s+19:20s]; bits [255:240] are ignored. Luma
+class c takes words 9c to 9c+8, Cb words 225 to 227 and Cr words 228 to 230.
+Within one class the terms are numbered t in this order:
+
+* the upper triangle of R, R_ij with i <= j, row i outer and column j inner
+  (luma: t = 0 to 90, chroma: t = 0 to 27),
+* then y_i (luma: t = 91 to 103, chroma: t = 28 to 34).
+
+Term t lies in word ``base + t / 12``, slot ``t % 12``. For example luma
+R_1,3 has t = 13 + 2 = 15, so it is slot 3 of the class's second word. The
+sequencer reads R_ji in place of R_ij when j < i.
+
+Decision record
+---------------
+
+============  ================================================================
+bits          contents
+============  ================================================================
+[15:0]        CTU index from the header
+[31:16]       picture index: pictures started since core reset, from 0, wraps
+[32]          luma filter on
+[37:33]       luma candidate (0 when off)
+[38]          Cb filter on
+[41:39]       Cb candidate (0 when off)
+[42]          Cr filter on
+[45:43]       Cr candidate (0 when off)
+[46]          this CTU started a picture
+[47]          this CTU ended a picture
+[63:48]       zero
+============  ================================================================
+
+Records leave in CTU order.
+
+Decision
+--------
+
+Firmware programs 24 rate terms RATE[m][kind][rel]: component m (0 luma,
+1 Cb, 2 Cr), choice kind (0 off, 1 fixed, 2 stored, 3 new) and relation rel
+(0 when the choice equals the previous CTU's choice for that component, 1
+otherwise). For each component the decision compares:
+
+* off, at cost ``RATE[m][0][rel] << 16``,
+* every valid candidate k, at ``cost_k + (RATE[m][kind(k)][rel] << 16)``,
+
+as signed 64-bit numbers and takes the minimum. Off wins a tie, and among
+candidates the lower number wins. Two choices are equal when both are off, or
+both are on with the same candidate number. The previous choice is off for
+every component at the first CTU of a picture, because the ring numbering
+changes at the set update.
+
+The luma and Cb minima are found while later components still run, and the
+Cr minimum is kept as a running minimum while the last Cr row drains. No more
+than 8 core cycles after the last Cr cost update the record enters the output
+buffer and the previous-choice state is updated, whether or not ``dec_ready``
+is high. The sequencer does not start a CTU whose record could not be
+buffered, so the buffer never overflows.
+
+Pictures, commits and the set ring
+----------------------------------
+
+Picture boundaries come from the header flags. A CTU starts a picture when its
+first-of-picture flag is set or when no picture is open. Two repairs keep the
+engine from waiting for a flag that may not come:
+
+* A first-of-picture CTU while a picture is still open first performs the
+  open picture's set update (the missed update), then starts the new picture.
+  This sets ERROR bit 1.
+* A CTU that arrives with no picture open starts one even without the flag
+  (the first CTU after a core reset, or a CTU after a picture that ended).
+  This sets ERROR bit 2 when the flag was absent.
+
+A picture ends after its last-of-picture CTU. The set update then happens when
+that CTU's record has been buffered.
+
+Each picture needs a commit. Firmware programs the rate terms and, if it has
+one, writes the picture's new set into the new-set window, then writes the
+COMMIT register with the new-set-present bit. A commit is accepted only while
+the new-set window is open, so at most one commit is latched. The gather of a
+picture starts on the latest of three events: its first CTU is complete in
+the store, the previous picture's set update, and its own commit. At the
+gather's start the latched commit becomes the active configuration (rate terms
+and new-set bit) for the whole picture, and the latch empties.
+
+The new-set window opens at core reset and again when a gather ends, and
+closes when a commit is accepted. The gather that just ended has copied every
+slot it needs, so the window may already be written for the next picture
+while the current picture runs.
+
+The set ring
+~~~~~~~~~~~~
+
+Each set SRAM keeps 8 slots. A second update request before the next gather
+(which the sequencer never sends) leaves the ring as it is. The new-set slot (``ns_slot``, 0 after reset)
+holds the set that firmware writes. The stored set of age a (0 newest, up to
+6) is in slot ``(ns_slot - 1 - a) mod 8``. At the update of a picture whose
+commit had the new-set bit, the new-set slot becomes the newest stored set,
+``ns_slot`` moves to the next slot (the oldest set's), and the stored count
+grows by one up to 7. Without the bit the ring does not move.
+
+The new-set window addresses the slot that will be the new-set slot after any
+pending update: ``ns_slot + 1`` while the open picture's commit had the
+new-set bit and its update has not happened, otherwise ``ns_slot``. This slot
+is the same before and after the update, so a window access and the update
+may meet in either order.
+
+Example, with all slots in use: slots 0 to 6 hold stored sets, slot 0 the
+oldest, and slot 7 holds picture 5's new set. Gather 5 ends, the window opens
+and addresses slot 0. Firmware writes picture 6's set there and commits. At
+picture 5's end, slot 7 becomes the newest stored set and slot 0 the new-set
+slot, already holding picture 6's set.
+
+Wrong packets
+~~~~~~~~~~~~~
+
+A packet whose ``stat_last`` comes before beat 232, or that has no
+``stat_last`` on beat 232, is discarded through its ``stat_last``: no record,
+no change to the picture state, the commit or the ring. ERROR bit 0 is set.
+The beat after a ``stat_last`` is always taken as a header. The remainder of a
+packet cut by a core reset is therefore discarded as a wrong-length packet.
+
+Throughput
+----------
+
+In pass p, lane l evaluates candidate ``p x LANES + l``. Per luma class and
+pass, the sequencer walks 13 rows of 14 cycles (13 terms and the cross term);
+per chroma component one pass of 7 rows of 8 cycles. The outer multiply keeps
+up because one row's results drain before the next row ends: 12 luma results
+in 14 cycles and 8 chroma results in 8 cycles. At the change from luma to Cb
+the last luma row leaves LANES results, so the sequencer waits LANES - 8
+cycles before the first Cb row.
+
+.. code-block:: text
+
+   cycles per CTU = ceil(24 / LANES) x 25 x 182 + (LANES - 8) + 2 x 56 + fill
+
+============  ======  =========  =================================
+LANES         passes  cycles     against the 4K120 budget (17,300)
+============  ======  =========  =================================
+12            2       9,216      53%
+8             3       13,762     80%
+============  ======  =========  =================================
+
+LANES of 9 to 11 needs three passes, as 8 does, so only 8 and 12 are built.
+CTUs run back to back when the next CTU is already in the store. The gather
+adds at most 6,000 cycles before the first CTU of a picture. The throughput
+figure is the mean over at least three CTUs of one picture, its start
+included.
+
+Pipeline
+--------
+
+The period is 943 ps. The SS corner, 5% derate and 28 ps of setup
+uncertainty leave about 200 ps of logic per stage after the flop's own delay.
+The SRAMs have only a typical view and carry 10% derate, and a read takes
+about 218 ps, so every SRAM output is registered before use.
+
+==========================================  =======================================
+path                                        stages
+==========================================  =======================================
+statistics SRAM read to word register,      2
+then 12:1 term select
+term broadcast to the lanes                 1, one register copy per group of four
+                                            lanes, kept apart in synthesis
+table SRAM read to row register, then       2
+per-lane candidate select
+lane multiply (partial products and         2
+compression, then the final add)
+lane accumulate (32-bit add with feedback   1
+and clear mux)
+outer multiply, exponent shift, cost add    3
+decision compare                            one 64-bit compare level per cycle
+==========================================  =======================================
+
+One candidate's row results are at least 8 cycles apart, so the three-cycle
+cost update never reads a cost that is still being written.
+
+Clocks and resets
+-----------------
+
+=========  ========  ========================================================
+clock      period    use
+=========  ========  ========================================================
+core_clk   943 ps    everything but the AXI4-Lite slave and the pass-through
+cfg_clk    1,886 ps  AXI4-Lite slave; core_clk divided by two from the same
+                     source, rising edges aligned, timed as synchronous
+fab_clk    1,250 ps  the pass-through and its reset synchronizer only,
+                     asynchronous to the other two
+=========  ========  ========================================================
+
+In shift mode all three clock ports are driven at 5.0 ns from one tester
+source and timed together.
+
+ASAP7's scan flops have no asynchronous reset, so every register is reset
+synchronously. Each reset input (``core_rst_n``, ``cfg_rst_n``,
+``fab_rst_n``, active low, asynchronous) passes through a two-flop
+synchronizer in its own domain. The synchronized reset rises on the second or
+third rising edge of the domain's clock after the input falls, and falls on
+the second or third edge after it rises. It is a plain data input to the rest
+of the domain. Every clock-gate enable is ORed with the domain's synchronized
+reset, so a reset reaches every register even while its group is idle.
+
+===========  =======================  ============================================
+reset        minimum length           what a reset of this domain alone does
+===========  =======================  ============================================
+core_rst_n   16 core_clk cycles       clears every core register: ingest (a
+                                      partial packet is dropped), sequencer,
+                                      lanes, costs, decision and its output
+                                      buffer, previous-choice state, registers,
+                                      rate terms, commit latch, ring pointer,
+                                      stored count and sticky bits; the window
+                                      opens. SRAM contents are kept. The AXI
+                                      slave keeps running (interface
+                                      specification, Resets).
+cfg_rst_n    8 cfg_clk cycles         clears the AXI slave. An access already
+                                      passed to the core completes there, and
+                                      its response is dropped.
+fab_rst_n    8 fab_clk cycles         clears both pass-through stages. Words
+                                      that arrive during the reset are dropped.
+===========  =======================  ============================================
+
+The core minimum covers the synchronizer (up to 3 cycles), one cycle of
+synchronized reset that clears every register, and two cfg_clk edges (4 core
+cycles) so that the AXI slave sees the core reset. The other two minimums
+leave the same margin. All three resets may be asserted together in any
+order.
+
+Port windows, counted in cycles of the port's clock from the reset input's
+edges, are in the interface specification.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized for 52% starting
+utilization (standard cells and SRAMs over the core area). The SRAMs take
+13,691 um2:
+
+===============================  =====  ================  ==========
+macro                            count  size (um)         area (um2)
+===============================  =====  ================  ==========
+fakeram7_256x256 (statistics)    2      33.25 x 84.0      5,586
+fakeram_256x128 (table, luma)    5      16.72 x 84.0      7,022
+fakeram7_128x64 (chroma, fixed,  3      16.72 x 21.6      1,083
+class map)
+===============================  =====  ================  ==========
+
+With about 8,000 um2 of standard cells the core is (8,000 + 13,691) / 0.52
+= 41,700 um2, about 290 x 145 um. The exact outline is taken from the frozen
+netlist at RTL freeze and derived here then.
+
+The SRAMs are 84 um tall, so two never stand above one another. Their pins
+are all on one edge, on M4, with M1 to M4 blocked over them. The statistics
+pair stands along the south edge in the west third with its pins facing west
+towards the ingest. The four table SRAMs and the stored-luma SRAM stand along
+the south edge in the centre with their pins facing the lanes. The three small
+SRAMs stand stacked in one column at the east end of the south row
+(3 x 21.6 um fits in 84 um), so the south row takes about 240 of the 290 um.
+The lanes, the outer multiply and the costs sit between and above the two
+south groups, and the decision logic lies near the east edge and the
+decision pins.
+
+The band of about 60 um between the south SRAM tops (84 um) and the north
+edge (145 um) stays free of macros from west to east for the 512-bit
+pass-through bus. Its first stage is fenced within 15 um of the west edge and
+its second within 15 um of the east edge, so the 290 um crossing gets a whole
+fab_clk cycle and each port path is short. Pin edges get channels of at least
+12 um and narrow channels get soft blockages.
+
+=========  ======================================================  ==========
+edge       ports                                                   layers
+=========  ======================================================  ==========
+west       statistics in (259), pass-through in (513)              M4, M6
+east       decision out (66), pass-through out (513)               M4, M6
+north      AXI4-Lite (149), clocks, resets, scan_en, scan (48)     M5, M7
+=========  ======================================================  ==========
+
+M6 pins stand only between reserved tracks.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The product's rules restrict the installed kit and are applied by script at
+build time:
+
+* Clock trunks, from each root to the last buffer level, are routed on M6 and
+  M7 with a non-default rule; leaf nets stay below M6.
+* Every cell with five or more signal pins, scan flops included, gets one
+  site of placement padding on each side. Almost every flop is padded, so the
+  lanes, accumulators and unpack registers place much denser than 52%
+  suggests.
+* Every fourth M6 and M7 track is reserved for chip routing across the block
+  and carries no block shape.
+
+Power and clock trees
+---------------------
+
+Signals use M1 to M7. The grid has M1 and M2 followpins, straps on M8 and M9,
+and via stacks down to M2 that stand between reserved tracks, with extra M5
+straps only where the static drop needs them. Straps on M6 and M7 are ruled
+out because a strap wider than the minimum needs more room than the 0.224 um
+between two reserved tracks. The block's supply pins are its M9 straps.
+Static drop is held to 2.5% per rail at the typical corner, with SRAM powers
+of 4 mW for a 256x256, 2.5 mW for a 256x128 and 1 mW for a 128x64.
+
+The core tree targets 80 ps of skew and 350 ps of insertion delay, and the
+SRAM clock pins join the register tree. The cfg_clk tree is built separately
+and its insertion delay is matched to core_clk's so that the paths between
+them hold. Clock gates (ICGx1, SE on ``scan_en``) gate every register group
+with an enable: lanes, costs, ingest, table and set registers, pass-through
+data stages and configuration registers. Flops and clock buffers are LVT, and
+SLVT is used only where a path needs it, at most 28% of cells.
+
+Scan
+----
+
+Every register becomes a scan flop after the floorplan and is stitched into 24
+chains by location after a first global placement, with lengths that differ
+by at most one. Chains are ordered by clock domain, and a chain that crosses
+from one domain to another gets a lockup latch. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with
+``scan_out`` tied low and are rewired by the stitch. The flow's constraints
+leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no
+edge in the timer and the shift paths behind it would get no hold repair; the
+sign-off modes hold it by case analysis (``func`` at 0, ``shift`` at 1).
+
+Verification
+------------
+
+A reference model in Python computes each CTU's 24 luma, 8 Cb and 8 Cr costs
+and the record bit for bit, with the masks, the ring and the previous-choice
+state. The self-checking testbench is written from this specification and
+runs under the sign-off command in Verilator: directed CTUs, random CTU
+streams with back-pressure, AXI traffic in mid-stream, each reset alone and
+all together at their minimum length, and the sustained workload that prints
+the throughput figure and gives the activity for power. The RTL asserts the
+8-cycle decision bound and that no holding register is overwritten before it
+drains, and the testbench asserts the two-cycle pass-through latency.
