@@ -90,7 +90,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {

@@ -2,6 +2,9 @@
 include = "signoff/haarlem_alf.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two at the source, with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/haarlem_alf/1_synth/haarlem_alf.v"
 def = "build/haarlem_alf/final/haarlem_alf.def"
@@ -33,3 +36,73 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a two-flop synchronizer of its own clock"
+
+# Scan ports in functional mode: a fifth of the period of the register's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Clock, reset and scan enable ports: the data ports' driver and load
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Shift mode keeps the functional budgets, against the 5.0 ns clocks
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.040]
+output_ns = [0.0, 1.040]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports in shift mode: a fifth of the 5.0 ns shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
