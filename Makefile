@@ -1,0 +1,133 @@
+# Haarlem-ALF build: synthesis and layout through detailed placement
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := haarlem_alf
+THREADS := 6
+LANES := 12
+
+# Stage outputs
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+RTL_FILES := rtl/files.f
+FLOW_SDC := constraints/flow.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+NETLIST := $(SYNTH_NETLIST)
+PLACED_DEF := $(RESULTS)/6_detail_place.def
+PICTURE := $(BUILD)/$(DESIGN)_placed.png
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export FLOW_RESULTS := $(abspath $(RESULTS))
+export FLOW_REPORTS := $(abspath $(REPORTS))
+export FLOW_SDC
+export NETLIST
+export PLACED_DEF
+
+RTL_SOURCES = $(shell test -f $(RTL_FILES) && sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) | tr -s ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$')
+SDC_SOURCES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl
+
+.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place picture \
+	check_placement ci clean FORCE
+all: place picture
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS)/1_floorplan.odb
+pdn: $(RESULTS)/2_pdn.odb
+scan_swap: $(RESULTS)/3_scan_swap.odb
+global_place: $(RESULTS)/4_global_place.odb
+scan_stitch: $(RESULTS)/5_scan_stitch.odb
+detail_place: $(RESULTS)/6_detail_place.odb
+place: detail_place
+picture: $(PICTURE)
+
+# The checks that CI runs on every landing
+ci: check_placement
+
+# Content stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when one of them
+# changes, so a stage reruns on new content and never on a new date alone.
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# Stage run with log and wall time
+define run_stage
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	@start=$$(date +%s%N); status=0; \
+	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log || status=$$?; \
+	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	printf '%s %d.%d s at %s threads, exit %s\n' $(1) $$((ms / 1000)) $$((ms % 1000 / 100)) $(THREADS) $$status \
+		| tee $(REPORTS)/$(1).time; \
+	exit $$status
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(RTL_SOURCES) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk))
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@start=$$(date +%s%N); status=0; \
+	$(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log || status=$$?; \
+	ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	printf 'synth %d.%d s at %s threads, exit %s\n' $$((ms / 1000)) $$((ms % 1000 / 100)) $(THREADS) $$status \
+		| tee $(SYNTH_DIR)/synth.time; \
+	exit $$status
+	@test -s $@
+
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(SDC_SOURCES) $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl))
+$(RESULTS)/1_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(eval $(call content_stamp,pdn,$(RESULTS)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl))
+$(RESULTS)/2_pdn.odb: $(STAMPS)/pdn.sum
+	$(call run_stage,pdn)
+
+$(eval $(call content_stamp,scan_swap,$(RESULTS)/2_pdn.odb $(FLOW_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl))
+$(RESULTS)/3_scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call run_stage,scan_swap)
+
+$(eval $(call content_stamp,global_place,$(RESULTS)/3_scan_swap.odb $(SDC_SOURCES) $(FLOW_COMMON) flow/global_place.tcl flow/settings/place.tcl flow/settings/scan.tcl))
+$(RESULTS)/4_global_place.odb: $(STAMPS)/global_place.sum
+	$(call run_stage,global_place)
+
+$(eval $(call content_stamp,scan_stitch,$(RESULTS)/4_global_place.odb $(SDC_SOURCES) $(FLOW_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl))
+$(RESULTS)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(eval $(call content_stamp,detail_place,$(RESULTS)/5_scan_stitch.odb $(SDC_SOURCES) $(FLOW_COMMON) flow/detail_place.tcl flow/settings/place.tcl))
+$(RESULTS)/6_detail_place.odb $(PLACED_DEF) &: $(STAMPS)/detail_place.sum
+	$(call run_stage,detail_place)
+
+# Picture
+$(eval $(call content_stamp,picture,$(PLACED_DEF) $(FLOW_COMMON) flow/picture.tcl))
+$(PICTURE): $(STAMPS)/picture.sum
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	@test -s $@
+
+# Floorplan and scan targets on the placed design
+$(eval $(call content_stamp,check_placement,$(PLACED_DEF) scripts/check_placement.tcl $(wildcard flow/settings/*.tcl)))
+$(REPORTS)/check_placement.rpt: $(STAMPS)/check_placement.sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(OPENROAD) scripts/check_placement.tcl 2>&1 | tee $(LOGS)/check_placement.log
+	@grep -h -e '^CHECK' $(LOGS)/check_placement.log > $@
+check_placement: $(REPORTS)/check_placement.rpt
+
+clean:
+	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(PICTURE)
+
+FORCE:

@@ -1,0 +1,41 @@
+# Kit views and rules for every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+file mkdir $results $reports
+
+foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
+    source $settings
+}
+
+# Libraries
+# Only the slow corner is loaded, since placement is judged at SS, 0.63 V and 100 C.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $kit(vt_tags) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram $kit(srams) {
+    read_lef $platform/lef/$sram.lef
+}
+foreach vt $kit(vt_names) {
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        read_liberty $library
+    }
+}
+foreach sram $kit(srams) {
+    read_liberty $platform/lib/NLDM/$sram.lib
+}
+
+# Wire estimates, once a design is loaded
+# The platform gives M8 and M9 no resistance, which stops the grid analysis, so they get
+# the extraction rules' values. Clock wires are estimated on M5, like the tree's leaves.
+proc set_wire_estimates {} {
+    global platform
+    source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+source [file dirname [info script]]/checks.tcl
