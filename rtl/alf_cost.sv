@@ -1,11 +1,12 @@
 // Outer multiply and the 40 candidate cost accumulators.
 //
-// When a row ends, every active lane hands its row sum, its coefficient i, its
-// candidate number and the class exponent to a holding register. One shared 8x32
-// Booth multiply drains the holding registers, lowest lane first, one per cycle.
-// The product is shifted by the exponent and added to the candidate's signed
-// 64-bit cost in a read, add and write pipeline that spans three cycles, which is
-// safe because one candidate's row results are at least 8 cycles apart.
+// At the end of a row every active lane hands its row sum and coefficient i to a
+// holding register, and the row's tag goes to one shared register, because a row
+// always drains before the next one ends. One 8x32 Booth multiply drains the
+// holding registers lowest lane first, and we shift each product by the class
+// exponent and add it to the candidate's 64-bit cost. The read, add and write of
+// a cost take three cycles, which is safe because one candidate's row results
+// are at least 8 cycles apart.
 
 module alf_cost #(
   parameter int LANES = 12
@@ -32,6 +33,10 @@ module alf_cost #(
 );
 
   localparam int CANDIDATES = 40;
+  localparam int LANE_BITS  = $clog2(LANES);
+
+  localparam logic [1:0] LUMA = 2'd0;
+  localparam logic [1:0] CB   = 2'd1;
 
   // The row sum reaches the lane accumulators four cycles after the cross term enters
   localparam int LANE_DELAY = 4;
@@ -90,31 +95,61 @@ module alf_cost #(
     end
   end
 
-  logic       row_end;
+  logic row_end;
+
+  assign row_end = tag_valid_d[LANE_DELAY - 1];
+
+  // Shared tag of the row being drained
+  logic       row_clk;
   logic [1:0] row_component;
   logic [1:0] row_pass;
+  logic [3:0] row_exponent;
+  logic       row_first;
+  logic       row_final;
 
-  assign row_end       = tag_valid_d[LANE_DELAY - 1];
-  assign row_component = tag_component_d[LANE_DELAY - 1];
-  assign row_pass      = tag_pass_d[LANE_DELAY - 1];
+  alf_clock_gate u_row_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (row_end),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (reset) begin
+      row_component <= '0;
+      row_pass      <= '0;
+      row_exponent  <= '0;
+      row_first     <= 1'b0;
+      row_final     <= 1'b0;
+    end else begin
+      row_component <= tag_component_d[LANE_DELAY - 1];
+      row_pass      <= tag_pass_d[LANE_DELAY - 1];
+      row_exponent  <= tag_exponent_d[LANE_DELAY - 1];
+      row_first     <= tag_first_d[LANE_DELAY - 1];
+      row_final     <= tag_final_d[LANE_DELAY - 1];
+    end
+  end
 
   // Holding registers
   logic [LANES-1:0] hold_valid;
   logic [LANES-1:0] hold_load;
   logic [LANES-1:0] drain;
-  logic [31:0]      hold_sum       [LANES];
-  logic [11:0]      hold_booth     [LANES];
-  logic [5:0]       hold_candidate [LANES];
-  logic [3:0]       hold_exponent  [LANES];
-  logic             hold_first     [LANES];
-  logic             hold_final     [LANES];
+  logic [31:0]      hold_sum   [LANES];
+  logic [11:0]      hold_booth [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_hold
-    logic [5:0]  candidate;
     logic        active;
     logic        hold_clk;
     logic [8:0]  booth_bits;
     logic [11:0] booth;
+    logic [31:0] sum_q;
+    logic [11:0] booth_q;
+
+    // Luma pass p gives lane l candidate p*LANES + l, chroma uses lanes 0 to 7
+    assign active = tag_component_d[LANE_DELAY - 1] == LUMA ? (tag_pass_d[LANE_DELAY - 1] * LANES + l) < 24 : l < 8;
+
+    assign hold_load[l] = row_end & active;
 
     // Booth recoding of the coefficient at load time, as one, two and negate per digit
     assign booth_bits = {row_coef[8 * l +: 8], 1'b0};
@@ -128,21 +163,6 @@ module alf_cost #(
       assign booth[8 + k] = digit[2];
     end
 
-    // Luma pass p gives lane l candidate p*LANES + l, chroma uses lanes 0 to 7
-    always_comb begin
-      candidate = 6'(row_pass * LANES + l);
-      active    = (row_pass * LANES + l) < 24;
-      if (row_component == 2'd1) begin
-        candidate = 6'(24 + l);
-        active    = l < 8;
-      end else if (row_component == 2'd2) begin
-        candidate = 6'(32 + l);
-        active    = l < 8;
-      end
-    end
-
-    assign hold_load[l] = row_end & active;
-
     alf_clock_gate u_hold_gate (
       .clk       (clk),
       .reset     (reset),
@@ -151,37 +171,18 @@ module alf_cost #(
       .gated_clk (hold_clk)
     );
 
-    logic [31:0] sum_q;
-    logic [11:0] booth_q;
-    logic [5:0]  candidate_q;
-    logic [3:0]  exponent_q;
-    logic        first_q;
-    logic        final_q;
-
     always_ff @(posedge hold_clk) begin
       if (reset) begin
-        sum_q       <= '0;
-        booth_q     <= '0;
-        candidate_q <= '0;
-        exponent_q  <= '0;
-        first_q     <= 1'b0;
-        final_q     <= 1'b0;
+        sum_q   <= '0;
+        booth_q <= '0;
       end else begin
-        sum_q       <= row_sum[32 * l +: 32];
-        booth_q     <= booth;
-        candidate_q <= candidate;
-        exponent_q  <= tag_exponent_d[LANE_DELAY - 1];
-        first_q     <= tag_first_d[LANE_DELAY - 1];
-        final_q     <= tag_final_d[LANE_DELAY - 1];
+        sum_q   <= row_sum[32 * l +: 32];
+        booth_q <= booth;
       end
     end
 
-    assign hold_sum[l]       = sum_q;
-    assign hold_booth[l]     = booth_q;
-    assign hold_candidate[l] = candidate_q;
-    assign hold_exponent[l]  = exponent_q;
-    assign hold_first[l]     = first_q;
-    assign hold_final[l]     = final_q;
+    assign hold_sum[l]   = sum_q;
+    assign hold_booth[l] = booth_q;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -190,44 +191,35 @@ module alf_cost #(
         hold_valid[l] <= hold_load[l] | (hold_valid[l] & ~drain[l]);
       end
     end
+  end
 
-    // A holding register must drain before its lane ends the next row
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        assert (!(hold_load[l] && hold_valid[l] && !drain[l]));
-      end
+  // A new row may only load when every holding register has drained or drains now
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(row_end && (hold_valid & ~drain) != '0));
     end
   end
 
   // Drain select, lowest lane first
   logic        drain_any;
+  logic [LANE_BITS-1:0] drain_lane;
   logic [31:0] drain_sum;
   logic [11:0] drain_booth;
-  logic [5:0]  drain_candidate;
-  logic [3:0]  drain_exponent;
-  logic        drain_first;
-  logic        drain_final;
 
   always_comb begin
-    drain           = '0;
-    drain_any       = 1'b0;
-    drain_sum       = '0;
-    drain_booth     = '0;
-    drain_candidate = '0;
-    drain_exponent  = '0;
-    drain_first     = 1'b0;
-    drain_final     = 1'b0;
+    drain       = '0;
+    drain_any   = 1'b0;
+    drain_lane  = '0;
+    drain_sum   = '0;
+    drain_booth = '0;
     for (int l = LANES - 1; l >= 0; l--) begin
       if (hold_valid[l]) begin
-        drain           = '0;
-        drain[l]        = 1'b1;
-        drain_any       = 1'b1;
-        drain_sum       = hold_sum[l];
-        drain_booth     = hold_booth[l];
-        drain_candidate = hold_candidate[l];
-        drain_exponent  = hold_exponent[l];
-        drain_first     = hold_first[l];
-        drain_final     = hold_final[l];
+        drain       = '0;
+        drain[l]    = 1'b1;
+        drain_any   = 1'b1;
+        drain_lane  = LANE_BITS'(l);
+        drain_sum   = hold_sum[l];
+        drain_booth = hold_booth[l];
       end
     end
   end
@@ -259,7 +251,9 @@ module alf_cost #(
   logic        op_clk;
   logic [31:0] op_sum;
   logic [11:0] op_booth;
-  logic [5:0]  op_candidate;
+  logic [LANE_BITS-1:0] op_lane;
+  logic [1:0]  op_component;
+  logic [1:0]  op_pass;
   logic [3:0]  op_exponent;
   logic        op_first;
   logic        op_final;
@@ -276,17 +270,34 @@ module alf_cost #(
     if (reset) begin
       op_sum       <= '0;
       op_booth     <= '0;
-      op_candidate <= '0;
+      op_lane      <= '0;
+      op_component <= '0;
+      op_pass      <= '0;
       op_exponent  <= '0;
       op_first     <= 1'b0;
       op_final     <= 1'b0;
     end else begin
       op_sum       <= drain_sum;
       op_booth     <= drain_booth;
-      op_candidate <= drain_candidate;
-      op_exponent  <= drain_exponent;
-      op_first     <= drain_first;
-      op_final     <= drain_final;
+      op_lane      <= drain_lane;
+      op_component <= row_component;
+      op_pass      <= row_pass;
+      op_exponent  <= row_exponent;
+      op_first     <= row_first;
+      op_final     <= row_final;
+    end
+  end
+
+  // Candidate number
+  logic [5:0] op_candidate;
+
+  always_comb begin
+    if (op_component == LUMA) begin
+      op_candidate = 6'(op_pass * LANES) + 6'(op_lane);
+    end else if (op_component == CB) begin
+      op_candidate = 6'd24 + 6'(op_lane);
+    end else begin
+      op_candidate = 6'd32 + 6'(op_lane);
     end
   end
 
@@ -327,7 +338,8 @@ module alf_cost #(
   // Partial product stage
   logic        mul_clk;
   logic [39:0] mul_sum;
-  logic [39:0] mul_carry;
+  logic [39:4] mul_carry_high;
+  logic        mul_carry_2;
   logic [5:0]  mul_candidate;
   logic [3:0]  mul_exponent;
   logic        mul_first;
@@ -343,29 +355,34 @@ module alf_cost #(
 
   always_ff @(posedge mul_clk) begin
     if (reset) begin
-      mul_sum       <= '0;
-      mul_carry     <= '0;
-      mul_candidate <= '0;
-      mul_exponent  <= '0;
-      mul_first     <= 1'b0;
-      mul_final     <= 1'b0;
+      mul_sum        <= '0;
+      mul_carry_high <= '0;
+      mul_carry_2    <= 1'b0;
+      mul_candidate  <= '0;
+      mul_exponent   <= '0;
+      mul_first      <= 1'b0;
+      mul_final      <= 1'b0;
     end else begin
-      mul_sum       <= sum_3;
-      mul_carry     <= carry_3;
-      mul_candidate <= op_candidate;
-      mul_exponent  <= op_exponent;
-      mul_first     <= op_first;
-      mul_final     <= op_final;
+      mul_sum        <= sum_3;
+      mul_carry_high <= carry_3[39:4];
+      mul_carry_2    <= carry_3[2];
+      mul_candidate  <= op_candidate;
+      mul_exponent   <= op_exponent;
+      mul_first      <= op_first;
+      mul_final      <= op_final;
     end
   end
 
-  // Final add of the product
+  // Final add of the product, carry bits 0, 1 and 3 being zero by the shape of the tree
   logic        prod_clk;
+  logic [39:0] mul_carry;
   logic [39:0] product;
   logic [5:0]  prod_candidate;
   logic [3:0]  prod_exponent;
   logic        prod_first;
   logic        prod_final;
+
+  assign mul_carry = {mul_carry_high, 1'b0, mul_carry_2, 2'b00};
 
   alf_clock_gate u_prod_gate (
     .clk       (clk),
@@ -391,16 +408,17 @@ module alf_cost #(
     end
   end
 
-  // Exponent shift and cost read
-  logic [63:0] cost [CANDIDATES];
+  // Exponent shift and cost read, the read index padded to a power of two.
+  // The shifted product fits 55 bits, and the bits above are its sign.
+  logic [63:0] cost [64];
   logic        shift_clk;
-  logic [63:0] shifted;
+  logic [54:0] shifted;
   logic [63:0] cost_base;
   logic [5:0]  shift_candidate;
   logic        shift_final;
-  logic [63:0] product_wide;
+  logic [54:0] product_wide;
 
-  assign product_wide = {{24{product[39]}}, product};
+  assign product_wide = {{15{product[39]}}, product};
 
   alf_clock_gate u_shift_gate (
     .clk       (clk),
@@ -449,7 +467,7 @@ module alf_cost #(
       update_candidate <= '0;
       update_final     <= 1'b0;
     end else begin
-      update_cost      <= cost_base + shifted;
+      update_cost      <= cost_base + {{9{shifted[54]}}, shifted};
       update_candidate <= shift_candidate;
       update_final     <= shift_final;
     end
@@ -459,7 +477,8 @@ module alf_cost #(
 
   // Cost accumulators, written one cycle after the add
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_cost
-    logic cost_clk;
+    logic        cost_clk;
+    logic [63:0] cost_q;
 
     alf_clock_gate u_cost_gate (
       .clk       (clk),
@@ -468,8 +487,6 @@ module alf_cost #(
       .scan_en   (scan_en),
       .gated_clk (cost_clk)
     );
-
-    logic [63:0] cost_q;
 
     always_ff @(posedge cost_clk) begin
       if (reset) begin
@@ -480,6 +497,10 @@ module alf_cost #(
     end
 
     assign cost[k] = cost_q;
+  end
+
+  for (genvar k = CANDIDATES; k < 64; k++) begin : g_cost_pad
+    assign cost[k] = '0;
   end
 
 endmodule

@@ -1,12 +1,11 @@
-// Decision: rate terms, minimum search, previous-choice state and the record output buffer.
+// Decision with the rate terms, minimum search, previous-choice state and record output buffer.
 //
-// The cost unit passes every final cost update on to us, candidates in rising
-// order within each component. Each final cost gets its rate term added and is
-// compared with a running minimum, one 64-bit compare per cycle, that starts at
-// the cost of off. The winner of each component is kept, and the Cr winner
-// completes the record, which enters a two-entry output buffer four cycles after
-// the last Cr cost update. Records are reserved when a CTU starts, so the buffer
-// never overflows.
+// The cost unit hands us each candidate's final cost, in rising candidate order
+// within a component. We add its rate term and compare the total with a running
+// minimum that starts at the cost of off, one 64-bit compare per cycle. The Cr
+// winner completes the record, which enters the two-entry output buffer four
+// cycles after the last Cr cost update, and a record is reserved when its CTU
+// starts so that the buffer never overflows.
 
 module alf_decision (
   input  logic         core_clk,
@@ -23,6 +22,7 @@ module alf_decision (
   input  logic [767:0] rate_terms,
 
   input  logic         ctu_start,
+  input  logic         ctu_bank,
   input  logic [15:0]  ctu_index,
   input  logic [15:0]  ctu_picture,
   input  logic         ctu_started,
@@ -46,30 +46,29 @@ module alf_decision (
   localparam logic [1:0] KIND_STORED = 2'd2;
   localparam logic [1:0] KIND_NEW    = 2'd3;
 
-  // CTU tags in flight, oldest first
+  // Tags of the CTUs in flight, one per statistics bank. The banks alternate,
+  // so the oldest tag is found by a pointer that moves at each record.
   logic [15:0] tag_index   [2];
   logic [15:0] tag_picture [2];
   logic        tag_started [2];
   logic        tag_ended   [2];
-  logic        tag_write;
   logic        tag_read;
   logic [1:0]  tag_count;
 
   for (genvar e = 0; e < 2; e++) begin : g_tag
-    logic tag_clk;
-
-    alf_clock_gate u_tag_gate (
-      .clk       (core_clk),
-      .reset     (core_reset),
-      .enable    (ctu_start & (tag_write == 1'(e))),
-      .scan_en   (scan_en),
-      .gated_clk (tag_clk)
-    );
-
+    logic        tag_clk;
     logic [15:0] index_q;
     logic [15:0] picture_q;
     logic        started_q;
     logic        ended_q;
+
+    alf_clock_gate u_tag_gate (
+      .clk       (core_clk),
+      .reset     (core_reset),
+      .enable    (ctu_start & (ctu_bank == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (tag_clk)
+    );
 
     always_ff @(posedge tag_clk) begin
       if (core_reset) begin
@@ -93,13 +92,9 @@ module alf_decision (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      tag_write <= 1'b0;
       tag_read  <= 1'b0;
       tag_count <= '0;
     end else begin
-      if (ctu_start) begin
-        tag_write <= ~tag_write;
-      end
       if (record_push) begin
         tag_read <= ~tag_read;
       end
@@ -118,17 +113,25 @@ module alf_decision (
     assign relation_on[m] = previous_on[m] & ~tag_started[tag_read];
   end
 
-  // Stage 1: classify the final cost
-  logic       final_update;
-  logic [1:0] component;
-  logic [4:0] candidate;
-  logic [1:0] kind;
-  logic       allowed;
-  logic       relation;
-  logic       component_first;
-  logic       component_last;
+  // Classify the final cost
+  logic          final_update;
+  logic [31:0]   luma_allowed;
+  logic [1023:0] rate_table;
+  logic [1:0]    component;
+  logic [4:0]    candidate;
+  logic [1:0]    kind;
+  logic          allowed;
+  logic          relation;
+  logic          previous_on_here;
+  logic [4:0]    previous_here;
+  logic          component_first;
+  logic          component_last;
 
   assign final_update = update_valid & update_final;
+
+  // Both tables padded to a power of two, for reads by a 5-bit index
+  assign luma_allowed = {8'h00, luma_valid};
+  assign rate_table   = {256'h0, rate_terms};
 
   always_comb begin
     if (update_candidate < 6'd24) begin
@@ -143,7 +146,7 @@ module alf_decision (
     end
 
     if (component == LUMA) begin
-      allowed        = luma_valid[candidate];
+      allowed        = luma_allowed[candidate];
       component_last = candidate == 5'd23;
       if (candidate < 5'd16) begin
         kind = KIND_FIXED;
@@ -162,13 +165,27 @@ module alf_decision (
       end
     end
 
+    case (component)
+      LUMA: begin
+        previous_on_here = relation_on[0];
+        previous_here    = previous_candidate[0];
+      end
+      CB: begin
+        previous_on_here = relation_on[1];
+        previous_here    = previous_candidate[1];
+      end
+      default: begin
+        previous_on_here = relation_on[2];
+        previous_here    = previous_candidate[2];
+      end
+    endcase
+
     component_first = candidate == 5'd0;
-    relation        = ~(relation_on[component] && previous_candidate[component] == candidate);
+    relation        = ~(previous_on_here && previous_here == candidate);
   end
 
   logic        s1_valid;
   logic        s1_clk;
-  logic [1:0]  s1_component;
   logic [4:0]  s1_candidate;
   logic [4:0]  s1_rate_index;
   logic        s1_allowed;
@@ -185,14 +202,12 @@ module alf_decision (
 
   always_ff @(posedge s1_clk) begin
     if (core_reset) begin
-      s1_component  <= '0;
       s1_candidate  <= '0;
       s1_rate_index <= '0;
       s1_allowed    <= 1'b0;
       s1_last       <= 1'b0;
       s1_cost       <= '0;
     end else begin
-      s1_component  <= component;
       s1_candidate  <= candidate;
       s1_rate_index <= {component, kind, relation};
       s1_allowed    <= allowed;
@@ -201,7 +216,7 @@ module alf_decision (
     end
   end
 
-  // Stage 2: rate select
+  // Rate select
   logic        s2_valid;
   logic        s2_clk;
   logic [1:0]  s2_component;
@@ -228,16 +243,16 @@ module alf_decision (
       s2_cost      <= '0;
       s2_rate      <= '0;
     end else begin
-      s2_component <= s1_component;
+      s2_component <= s1_rate_index[4:3];
       s2_candidate <= s1_candidate;
       s2_allowed   <= s1_allowed;
       s2_last      <= s1_last;
       s2_cost      <= s1_cost;
-      s2_rate      <= rate_terms[32 * s1_rate_index +: 32];
+      s2_rate      <= rate_table[32 * s1_rate_index +: 32];
     end
   end
 
-  // Stage 3: total cost
+  // Total cost
   logic        s3_valid;
   logic        s3_clk;
   logic [1:0]  s3_component;
@@ -282,7 +297,7 @@ module alf_decision (
     end
   end
 
-  // Stage 4: running minimum, set to the cost of off by the component's first candidate
+  // Running minimum, started at the cost of off by the component's first candidate
   logic        running_clk;
   logic        running_start;
   logic        running_better;
@@ -292,7 +307,7 @@ module alf_decision (
   logic [31:0] off_rate;
 
   assign running_start  = final_update & component_first;
-  assign off_rate       = rate_terms[32 * {component, KIND_OFF, relation_on[component]} +: 32];
+  assign off_rate       = rate_table[32 * {component, KIND_OFF, previous_on_here} +: 32];
   assign running_better = s3_valid & s3_allowed & ($signed(s3_total) < $signed(running_min));
 
   alf_clock_gate u_running_gate (
@@ -303,8 +318,8 @@ module alf_decision (
     .gated_clk (running_clk)
   );
 
-  // Off wins a tie and the lower candidate wins among equals, because the
-  // candidates arrive in rising order and only a strictly lower total replaces
+  // Only a strictly lower total replaces the minimum and the candidates arrive in
+  // rising order, so off wins a tie and then the lower candidate
   always_ff @(posedge running_clk) begin
     if (core_reset) begin
       running_min       <= '0;

@@ -1,11 +1,11 @@
-// One distortion lane: multiply-accumulate of one candidate filter against a row of statistics.
+// Distortion lane, a multiply-accumulate of one candidate filter against a row of statistics.
 //
-// Each cycle the lane picks its candidate's coefficient out of the table row,
-// multiplies it with the broadcast 20-bit term and adds the product to its
-// 32-bit row sum. The multiply is a radix-4 Booth array compressed to carry-save
-// form in one stage and resolved in the next. The cross cycle multiplies by the
-// fixed weight -2 and shifts the product left by 7, and in that cycle the table
-// row is the one of coefficient i, which we keep for the outer multiply.
+// Each cycle we pick the candidate's coefficient out of the table row, multiply it
+// with the broadcast 20-bit term and add the product to the 32-bit row sum. The
+// multiply is a radix-4 Booth array compressed to carry-save form in one stage and
+// resolved in the next. The cross cycle multiplies by the fixed weight -2 shifted
+// left by 7, and its table row is the one of coefficient i, which we keep for the
+// outer multiply.
 
 module alf_lane #(
   parameter int LANES = 12,
@@ -31,7 +31,7 @@ module alf_lane #(
 
   localparam int PASSES = (24 + LANES - 1) / LANES;
 
-  // Fixed cross weight, -2 with the scale of the coefficients removed
+  // Cross weight of -2, scaled by 128 through the shift after the final add
   localparam logic [7:0] CROSS_WEIGHT = 8'hFE;
 
   logic       valid_c;
@@ -46,6 +46,8 @@ module alf_lane #(
   logic        cross_p;
   logic [27:0] partial_sum;
   logic [27:0] partial_carry;
+  logic [27:4] carry_high;
+  logic        carry_bit2;
 
   logic        valid_a;
   logic        first_a;
@@ -177,15 +179,20 @@ module alf_lane #(
       first_p       <= 1'b0;
       cross_p       <= 1'b0;
       partial_sum   <= '0;
-      partial_carry <= '0;
+      carry_high    <= '0;
+      carry_bit2    <= 1'b0;
     end else begin
       valid_p       <= valid_c;
       first_p       <= first_c;
       cross_p       <= cross_c;
       partial_sum   <= sum_3;
-      partial_carry <= carry_3;
+      carry_high    <= carry_3[27:4];
+      carry_bit2    <= carry_3[2];
     end
   end
+
+  // Carry bits 0, 1 and 3 are zero by the shape of the tree and get no flop
+  assign partial_carry = {carry_high, 1'b0, carry_bit2, 2'b00};
 
   // Final add
   logic [27:0] product;

@@ -453,11 +453,16 @@ module alf_regs #(
 
   assign window_read_word = window_row_data[32 * window_word +: 32];
 
+  // Byte positions are constant in both loops: a part-select written at a
+  // signal-dependent offset was simulated wrongly after the mutation flow's netlist
+  // rewrite, with every byte but the lowest dropped.
   always_comb begin
     window_merged = window_row_data;
-    for (int b = 0; b < 4; b++) begin
-      if (access_wstrb[b])
-        window_merged[32 * window_word + 8 * b +: 8] = access_wdata[8 * b +: 8];
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (window_word == 2'(w) && access_wstrb[b])
+          window_merged[32 * w + 8 * b +: 8] = access_wdata[8 * b +: 8];
+      end
     end
   end
 

@@ -1,12 +1,11 @@
-// Term sequencer: walks every CTU class by class and feeds the lanes one term per cycle.
+// Term sequencer, which walks each CTU and feeds the lanes one term per cycle.
 //
-// The walk goes over luma class, pass, row and term (13 terms and the cross term
-// per row), waits LANES - 8 cycles, then walks Cb and Cr in one pass of 7 rows
-// of 8 cycles. Each cycle it reads one statistics word and one candidate table
-// row, picks the 20-bit term from the word and hands it to the lanes four cycles
-// later, with the row and the row's tag for the cost unit. Between CTUs it
-// handles the picture boundaries: the missed set update, the gather request and
-// the wait for the gather, and it starts a CTU only when its record has room.
+// We walk luma class, pass, row and term (13 terms and the cross term per row),
+// wait LANES - 8 cycles and walk Cb and Cr in one pass of 7 rows of 8 cycles.
+// Each cycle reads one statistics word and one candidate table row, and the term
+// picked from the word reaches the lanes together with the row. Between CTUs we
+// handle the picture boundaries (missed set update, gather request and wait) and
+// start a CTU only when its record will have room in the output buffer.
 
 module alf_sequencer #(
   parameter int LANES = 12
@@ -26,7 +25,7 @@ module alf_sequencer #(
   input  logic [1:0]            header_last,
   input  logic [215:0]          header_exponent,
 
-  // statistics store read
+  // statistics store read, data one cycle after the request
   output logic                  stat_read,
   output logic                  stat_read_bank,
   output logic [7:0]            stat_read_addr,
@@ -102,13 +101,10 @@ module alf_sequencer #(
   logic [1:0] pass;
   logic [3:0] row;
   logic [3:0] term;
-  logic [3:0] gap_count;
-  logic [7:0] word_base;
-  logic [8:0] table_base;
-  logic       bank;
 
   // CTU and picture state
   logic        read_bank;
+  logic        bank;
   logic        picture_ending;
   logic [15:0] picture_index;
 
@@ -121,12 +117,13 @@ module alf_sequencer #(
   logic issue;
   logic ctu_done;
 
+  // The running CTU came from the bank before read_bank
+  assign bank       = ~read_bank;
   assign luma       = component == LUMA;
   assign last_term  = term == (luma ? 4'd13 : 4'd7);
   assign last_row   = row == (luma ? 4'd12 : 4'd6);
   assign last_pass  = pass == 2'(PASSES - 1);
   assign last_class = class_index == 5'd24;
-  assign in_gap     = gap_count != 4'd0;
   assign issue      = state == StateRun && !in_gap;
   assign ctu_done   = issue && component == CR && last_row && last_term;
 
@@ -171,7 +168,7 @@ module alf_sequencer #(
       error_repair   <= 1'b0;
       error_forced   <= 1'b0;
 
-      // Set update after the record of a picture's last CTU is buffered
+      // Set update once the record of the picture's last CTU is buffered
       if (record_push && record_ended) begin
         picture_update <= 1'b1;
         picture_open   <= 1'b0;
@@ -218,31 +215,56 @@ module alf_sequencer #(
     end
   end
 
+  // Wait between the last luma row and the first Cb row
+  if (GAP_CYCLES > 0) begin : g_gap
+    logic                              luma_done;
+    logic                              gap_clk;
+    logic [$clog2(GAP_CYCLES + 1)-1:0] gap_count;
+
+    assign luma_done = issue && luma && last_pass && last_class && last_row && last_term;
+
+    alf_clock_gate u_gap_gate (
+      .clk       (core_clk),
+      .reset     (core_reset),
+      .enable    (luma_done | in_gap | ctu_start),
+      .scan_en   (scan_en),
+      .gated_clk (gap_clk)
+    );
+
+    always_ff @(posedge gap_clk) begin
+      if (core_reset || ctu_start) begin
+        gap_count <= '0;
+      end else if (luma_done) begin
+        gap_count <= GAP_CYCLES[$clog2(GAP_CYCLES + 1)-1:0];
+      end else begin
+        gap_count <= gap_count - 1'b1;
+      end
+    end
+
+    assign in_gap = gap_count != '0;
+  end else begin : g_no_gap
+    assign in_gap = 1'b0;
+  end
+
   // Walk counters
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+  logic walk_clk;
+
+  alf_clock_gate u_walk_gate (
+    .clk       (core_clk),
+    .reset     (core_reset),
+    .enable    (issue | ctu_start),
+    .scan_en   (scan_en),
+    .gated_clk (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    if (core_reset || ctu_start) begin
       component   <= LUMA;
       class_index <= '0;
       pass        <= '0;
       row         <= '0;
       term        <= '0;
-      gap_count   <= '0;
-      word_base   <= '0;
-      table_base  <= '0;
-      bank        <= 1'b0;
-    end else if (ctu_start) begin
-      component   <= LUMA;
-      class_index <= '0;
-      pass        <= '0;
-      row         <= '0;
-      term        <= '0;
-      gap_count   <= '0;
-      word_base   <= '0;
-      table_base  <= '0;
-      bank        <= read_bank;
-    end else if (state == StateRun && in_gap) begin
-      gap_count <= gap_count - 4'd1;
-    end else if (issue) begin
+    end else begin
       term <= last_term ? 4'd0 : term + 4'd1;
       if (last_term) begin
         row <= last_row ? 4'd0 : row + 4'd1;
@@ -253,83 +275,62 @@ module alf_sequencer #(
         end else if (luma && !last_class) begin
           pass        <= '0;
           class_index <= class_index + 5'd1;
-          word_base   <= word_base + 8'd9;
-          table_base  <= table_base + 9'd13;
         end else if (luma) begin
-          pass       <= '0;
-          component  <= CB;
-          word_base  <= CB_WORD;
-          table_base <= CB_TABLE;
-          gap_count  <= 4'(GAP_CYCLES);
+          pass      <= '0;
+          component <= CB;
         end else if (component == CB) begin
-          component  <= CR;
-          word_base  <= CR_WORD;
-          table_base <= CR_TABLE;
+          component <= CR;
         end
       end
     end
   end
 
-  // Term number within the class, R[a][b] with a <= b read in place of R[b][a]
+  // Row and column of the term, R[a][b] with a <= b read in place of R[b][a]
+  logic       cross_term;
   logic [3:0] low;
   logic [3:0] high;
-  logic [6:0] row_start;
-  logic [6:0] term_number;
-  logic       cross_term;
-  logic [3:0]   exponent;
-  logic [4:0]   exponent_index;
-  logic [107:0] bank_exponents;
+  logic [3:0] column;
+  logic [8:0] table_base;
+  logic [7:0] word_base;
+  logic [4:0] exponent_index;
+  logic [127:0] bank_exponents;
+  logic [3:0] exponent;
 
   assign cross_term = last_term;
-  assign low   = row < term ? row : term;
-  assign high  = row < term ? term : row;
+  assign low        = row < term ? row : term;
+  assign high       = row < term ? term : row;
+
+  // The cross cycle reads the table row of coefficient i again, for the outer multiply
+  assign column = cross_term ? row : term;
 
   always_comb begin
-    if (luma) begin
-      case (low)
-        4'd0:    row_start = 7'd0;
-        4'd1:    row_start = 7'd13;
-        4'd2:    row_start = 7'd25;
-        4'd3:    row_start = 7'd36;
-        4'd4:    row_start = 7'd46;
-        4'd5:    row_start = 7'd55;
-        4'd6:    row_start = 7'd63;
-        4'd7:    row_start = 7'd70;
-        4'd8:    row_start = 7'd76;
-        4'd9:    row_start = 7'd81;
-        4'd10:   row_start = 7'd85;
-        4'd11:   row_start = 7'd88;
-        default: row_start = 7'd90;
-      endcase
-    end else begin
-      case (low)
-        4'd0:    row_start = 7'd0;
-        4'd1:    row_start = 7'd7;
-        4'd2:    row_start = 7'd13;
-        4'd3:    row_start = 7'd18;
-        4'd4:    row_start = 7'd22;
-        4'd5:    row_start = 7'd25;
-        default: row_start = 7'd27;
-      endcase
-    end
-  end
-
-  always_comb begin
-    if (cross_term) begin
-      term_number = (luma ? 7'd91 : 7'd28) + 7'(row);
-    end else begin
-      term_number = row_start + 7'(high - low);
-    end
+    case (component)
+      CB: begin
+        table_base = CB_TABLE;
+        word_base  = CB_WORD;
+      end
+      CR: begin
+        table_base = CR_TABLE;
+        word_base  = CR_WORD;
+      end
+      default: begin
+        table_base = 9'd13 * 9'(class_index);
+        word_base  = 8'd9 * 8'(class_index);
+      end
+    endcase
   end
 
   assign exponent_index = luma ? class_index : (component == CB ? 5'd25 : 5'd26);
-  assign bank_exponents = bank ? header_exponent[215:108] : header_exponent[107:0];
+  assign bank_exponents = {20'h00000, bank ? header_exponent[215:108] : header_exponent[107:0]};
   assign exponent       = bank_exponents[4 * exponent_index +: 4];
 
-  // Stage 1: term number
+  // Walk position stage
   logic       s1_valid;
   logic       s1_clk;
-  logic [6:0] s1_term_number;
+  logic [3:0] s1_low;
+  logic [3:0] s1_high;
+  logic [3:0] s1_row;
+  logic       s1_luma;
   logic [7:0] s1_word_base;
   logic [8:0] s1_table_row;
   logic       s1_bank;
@@ -352,39 +353,89 @@ module alf_sequencer #(
 
   always_ff @(posedge s1_clk) begin
     if (core_reset) begin
-      s1_term_number <= '0;
-      s1_word_base   <= '0;
-      s1_table_row   <= '0;
-      s1_bank        <= 1'b0;
-      s1_first       <= 1'b0;
-      s1_cross       <= 1'b0;
-      s1_pass        <= '0;
-      s1_component   <= '0;
-      s1_exponent    <= '0;
-      s1_row_first   <= 1'b0;
-      s1_row_final   <= 1'b0;
-      s1_ctu_last    <= 1'b0;
+      s1_low       <= '0;
+      s1_high      <= '0;
+      s1_row       <= '0;
+      s1_luma      <= 1'b0;
+      s1_word_base <= '0;
+      s1_table_row <= '0;
+      s1_bank      <= 1'b0;
+      s1_first     <= 1'b0;
+      s1_cross     <= 1'b0;
+      s1_pass      <= '0;
+      s1_component <= '0;
+      s1_exponent  <= '0;
+      s1_row_first <= 1'b0;
+      s1_row_final <= 1'b0;
+      s1_ctu_last  <= 1'b0;
     end else begin
-      s1_term_number <= term_number;
-      s1_word_base   <= word_base;
-      // The cross cycle reads coefficient i again, for the outer multiply
-      s1_table_row   <= table_base + 9'(cross_term ? row : term);
-      s1_bank        <= bank;
-      s1_first       <= term == 4'd0;
-      s1_cross       <= cross_term;
-      s1_pass        <= pass;
-      s1_component   <= component;
-      s1_exponent    <= exponent;
-      s1_row_first   <= row == 4'd0 && (!luma || class_index == 5'd0);
-      s1_row_final   <= last_row && (!luma || last_class);
-      s1_ctu_last    <= component == CR && last_row && last_term;
+      s1_low       <= low;
+      s1_high      <= high;
+      s1_row       <= row;
+      s1_luma      <= luma;
+      s1_word_base <= word_base;
+      s1_table_row <= table_base + 9'(column);
+      s1_bank      <= bank;
+      s1_first     <= term == 4'd0;
+      s1_cross     <= cross_term;
+      s1_pass      <= pass;
+      s1_component <= component;
+      s1_exponent  <= exponent;
+      s1_row_first <= row == 4'd0 && (!luma || class_index == 5'd0);
+      s1_row_final <= last_row && (!luma || last_class);
+      s1_ctu_last  <= component == CR && last_row && last_term;
     end
   end
 
-  // Stage 2: word address and slot, read requests
+  // Term number within the class
+  logic [6:0] row_start;
+  logic [6:0] term_number;
+
+  always_comb begin
+    if (s1_luma) begin
+      case (s1_low)
+        4'd0:    row_start = 7'd0;
+        4'd1:    row_start = 7'd13;
+        4'd2:    row_start = 7'd25;
+        4'd3:    row_start = 7'd36;
+        4'd4:    row_start = 7'd46;
+        4'd5:    row_start = 7'd55;
+        4'd6:    row_start = 7'd63;
+        4'd7:    row_start = 7'd70;
+        4'd8:    row_start = 7'd76;
+        4'd9:    row_start = 7'd81;
+        4'd10:   row_start = 7'd85;
+        4'd11:   row_start = 7'd88;
+        default: row_start = 7'd90;
+      endcase
+    end else begin
+      case (s1_low)
+        4'd0:    row_start = 7'd0;
+        4'd1:    row_start = 7'd7;
+        4'd2:    row_start = 7'd13;
+        4'd3:    row_start = 7'd18;
+        4'd4:    row_start = 7'd22;
+        4'd5:    row_start = 7'd25;
+        default: row_start = 7'd27;
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (s1_cross) begin
+      term_number = (s1_luma ? 7'd91 : 7'd28) + 7'(s1_row);
+    end else begin
+      term_number = row_start + 7'(s1_high - s1_low);
+    end
+  end
+
+  // Term number stage
   logic       s2_valid;
   logic       s2_clk;
-  logic [3:0] s2_slot;
+  logic [6:0] s2_term_number;
+  logic [7:0] s2_word_base;
+  logic [8:0] s2_table_row;
+  logic       s2_bank;
   logic       s2_first;
   logic       s2_cross;
   logic [1:0] s2_pass;
@@ -404,10 +455,10 @@ module alf_sequencer #(
 
   always_ff @(posedge s2_clk) begin
     if (core_reset) begin
-      stat_read_addr <= '0;
-      stat_read_bank <= 1'b0;
-      table_rd_addr  <= '0;
-      s2_slot        <= '0;
+      s2_term_number <= '0;
+      s2_word_base   <= '0;
+      s2_table_row   <= '0;
+      s2_bank        <= 1'b0;
       s2_first       <= 1'b0;
       s2_cross       <= 1'b0;
       s2_pass        <= '0;
@@ -417,10 +468,10 @@ module alf_sequencer #(
       s2_row_final   <= 1'b0;
       s2_ctu_last    <= 1'b0;
     end else begin
-      stat_read_addr <= s1_word_base + 8'(s1_term_number / 7'd12);
-      stat_read_bank <= s1_bank;
-      table_rd_addr  <= s1_table_row;
-      s2_slot        <= 4'(s1_term_number % 7'd12);
+      s2_term_number <= term_number;
+      s2_word_base   <= s1_word_base;
+      s2_table_row   <= s1_table_row;
+      s2_bank        <= s1_bank;
       s2_first       <= s1_first;
       s2_cross       <= s1_cross;
       s2_pass        <= s1_pass;
@@ -432,14 +483,65 @@ module alf_sequencer #(
     end
   end
 
-  assign stat_read   = s2_valid;
-  assign table_rd_en = s2_valid;
+  // Read request stage, word address and slot
+  logic       s3_valid;
+  logic       s3_clk;
+  logic [3:0] s3_slot;
+  logic       s3_first;
+  logic       s3_cross;
+  logic [1:0] s3_pass;
+  logic [1:0] s3_component;
+  logic [3:0] s3_exponent;
+  logic       s3_row_first;
+  logic       s3_row_final;
+  logic       s3_ctu_last;
+
+  alf_clock_gate u_s3_gate (
+    .clk       (core_clk),
+    .reset     (core_reset),
+    .enable    (s2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    if (core_reset) begin
+      stat_read_addr <= '0;
+      stat_read_bank <= 1'b0;
+      table_rd_addr  <= '0;
+      s3_slot        <= '0;
+      s3_first       <= 1'b0;
+      s3_cross       <= 1'b0;
+      s3_pass        <= '0;
+      s3_component   <= '0;
+      s3_exponent    <= '0;
+      s3_row_first   <= 1'b0;
+      s3_row_final   <= 1'b0;
+      s3_ctu_last    <= 1'b0;
+    end else begin
+      stat_read_addr <= s2_word_base + 8'(s2_term_number / 7'd12);
+      stat_read_bank <= s2_bank;
+      table_rd_addr  <= s2_table_row;
+      s3_slot        <= 4'(s2_term_number % 7'd12);
+      s3_first       <= s2_first;
+      s3_cross       <= s2_cross;
+      s3_pass        <= s2_pass;
+      s3_component   <= s2_component;
+      s3_exponent    <= s2_exponent;
+      s3_row_first   <= s2_row_first;
+      s3_row_final   <= s2_row_final;
+      s3_ctu_last    <= s2_ctu_last;
+    end
+  end
+
+  assign stat_read   = s3_valid;
+  assign table_rd_en = s3_valid;
 
   // The bank is free once its last word is read
-  assign bank_release = s2_valid & s2_ctu_last;
+  assign bank_release = s3_valid & s3_ctu_last;
   assign release_bank = stat_read_bank;
 
-  // Stages 3 to 5 follow the two-cycle reads
+  // Stages behind the reads
   logic       d1_valid;
   logic       d2_valid;
   logic       d3_valid;
@@ -462,20 +564,24 @@ module alf_sequencer #(
   logic [3:0] d2_exponent;
   logic       d2_row_first;
   logic       d2_row_final;
+  logic [239:0] word;
   logic [19:0]  term_value;
   logic [191:0] row_value;
+  logic [319:0] word_slots;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
     end else begin
       s1_valid <= issue;
       s2_valid <= s1_valid;
-      d1_valid <= s2_valid;
+      s3_valid <= s2_valid;
+      d1_valid <= s3_valid;
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
     end
@@ -484,7 +590,7 @@ module alf_sequencer #(
   alf_clock_gate u_d1_gate (
     .clk       (core_clk),
     .reset     (core_reset),
-    .enable    (s2_valid),
+    .enable    (s3_valid),
     .scan_en   (scan_en),
     .gated_clk (d1_clk)
   );
@@ -500,17 +606,18 @@ module alf_sequencer #(
       d1_row_first <= 1'b0;
       d1_row_final <= 1'b0;
     end else begin
-      d1_slot      <= s2_slot;
-      d1_first     <= s2_first;
-      d1_cross     <= s2_cross;
-      d1_pass      <= s2_pass;
-      d1_component <= s2_component;
-      d1_exponent  <= s2_exponent;
-      d1_row_first <= s2_row_first;
-      d1_row_final <= s2_row_final;
+      d1_slot      <= s3_slot;
+      d1_first     <= s3_first;
+      d1_cross     <= s3_cross;
+      d1_pass      <= s3_pass;
+      d1_component <= s3_component;
+      d1_exponent  <= s3_exponent;
+      d1_row_first <= s3_row_first;
+      d1_row_final <= s3_row_final;
     end
   end
 
+  // Statistics word register, loaded while the SRAM output is valid
   alf_clock_gate u_d2_gate (
     .clk       (core_clk),
     .reset     (core_reset),
@@ -521,6 +628,7 @@ module alf_sequencer #(
 
   always_ff @(posedge d2_clk) begin
     if (core_reset) begin
+      word         <= '0;
       d2_slot      <= '0;
       d2_first     <= 1'b0;
       d2_cross     <= 1'b0;
@@ -530,6 +638,7 @@ module alf_sequencer #(
       d2_row_first <= 1'b0;
       d2_row_final <= 1'b0;
     end else begin
+      word         <= stat_word;
       d2_slot      <= d1_slot;
       d2_first     <= d1_first;
       d2_cross     <= d1_cross;
@@ -542,6 +651,8 @@ module alf_sequencer #(
   end
 
   // Term select and table row register
+  assign word_slots = {80'h0, word};
+
   alf_clock_gate u_d3_gate (
     .clk       (core_clk),
     .reset     (core_reset),
@@ -562,7 +673,7 @@ module alf_sequencer #(
       tag_first     <= 1'b0;
       tag_final     <= 1'b0;
     end else begin
-      term_value    <= stat_word[20 * d2_slot +: 20];
+      term_value    <= word_slots[20 * d2_slot +: 20];
       row_value     <= table_rd_data;
       lane_first    <= d2_first;
       lane_cross    <= d2_cross;

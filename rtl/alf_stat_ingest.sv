@@ -1,11 +1,9 @@
-// Statistics ingest: takes one CTU packet at a time into the free bank of the store.
+// Statistics ingest, which writes one CTU packet at a time into the free bank of the store.
 //
-// Beats are registered at the port and written one cycle later, the header into
+// We register each beat at the port and write it one cycle later, the header into
 // the bank's header register and data beat b into word b-1 of the bank. Only a
-// packet whose stat_last falls on beat 232 marks its bank pending for the
-// sequencer; any other packet is discarded through its stat_last and its bank
-// stays free. stat_ready drops for one cycle after every stat_last so that the
-// choice of the next bank is made from registered state.
+// packet whose stat_last falls on beat 232 makes its bank pending for the
+// sequencer. Any other packet is dropped at its stat_last and leaves its bank free.
 
 module alf_stat_ingest (
   input  logic         core_clk,
@@ -50,53 +48,59 @@ module alf_stat_ingest (
   assign good_end = accept & stat_last & (beat_count == 8'(PACKET_BEATS - 1));
   assign bad_end  = accept & stat_last & (beat_count != 8'(PACKET_BEATS - 1));
 
-  // Port handshake
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      ready <= 1'b0;
-    end else begin
-      ready <= ~(accept & stat_last) & (accept | (beat_count != 8'd0) | ~bank_full[write_bank]);
+  // Next state of the beat count and the banks
+  logic [7:0] beat_count_next;
+  logic       write_bank_next;
+  logic [1:0] bank_full_next;
+  logic [1:0] bank_pending_next;
+
+  always_comb begin
+    beat_count_next = beat_count;
+    if (accept && stat_last) begin
+      beat_count_next = '0;
+    end else if (accept && beat_count != 8'(PACKET_BEATS)) begin
+      beat_count_next = beat_count + 8'd1;
+    end
+
+    write_bank_next = write_bank ^ good_end;
+
+    for (int b = 0; b < 2; b++) begin
+      bank_full_next[b]    = bank_full[b];
+      bank_pending_next[b] = bank_pending[b];
+      if (good_end && write_bank == 1'(b)) begin
+        bank_full_next[b]    = 1'b1;
+        bank_pending_next[b] = 1'b1;
+      end else begin
+        if (bank_release && release_bank == 1'(b)) begin
+          bank_full_next[b] = 1'b0;
+        end
+        if (bank_take && take_bank == 1'(b)) begin
+          bank_pending_next[b] = 1'b0;
+        end
+      end
     end
   end
 
-  assign stat_ready = ready;
-
-  // Beat count and bank state
+  // Ready while a packet is open or the bank for the next one is free
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      ready        <= 1'b0;
       beat_count   <= '0;
       write_bank   <= 1'b0;
       bank_full    <= '0;
       bank_pending <= '0;
       error_length <= 1'b0;
     end else begin
-      if (accept && stat_last) begin
-        beat_count <= '0;
-      end else if (accept && beat_count != 8'(PACKET_BEATS)) begin
-        beat_count <= beat_count + 8'd1;
-      end
-
-      if (good_end) begin
-        write_bank <= ~write_bank;
-      end
-
-      for (int b = 0; b < 2; b++) begin
-        if (good_end && write_bank == 1'(b)) begin
-          bank_full[b]    <= 1'b1;
-          bank_pending[b] <= 1'b1;
-        end else begin
-          if (bank_release && release_bank == 1'(b)) begin
-            bank_full[b] <= 1'b0;
-          end
-          if (bank_take && take_bank == 1'(b)) begin
-            bank_pending[b] <= 1'b0;
-          end
-        end
-      end
-
+      ready        <= (beat_count_next != 8'd0) | ~bank_full_next[write_bank_next];
+      beat_count   <= beat_count_next;
+      write_bank   <= write_bank_next;
+      bank_full    <= bank_full_next;
+      bank_pending <= bank_pending_next;
       error_length <= bad_end;
     end
   end
+
+  assign stat_ready = ready;
 
   // Beat register
   logic         beat_clk;

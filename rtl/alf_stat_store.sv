@@ -1,9 +1,8 @@
-// Ping-pong statistics store: two 256x256 SRAMs, one written by the ingest while the sequencer reads the other
+// Ping-pong statistics store, two 256x256 SRAMs that the ingest and the sequencer use one each
 
 module alf_stat_store (
   input  logic         core_clk,
   input  logic         core_reset,
-  input  logic         scan_en,
 
   input  logic         write_en,
   input  logic         write_bank,
@@ -14,8 +13,8 @@ module alf_stat_store (
   input  logic         read_bank,
   input  logic [7:0]   read_addr,
 
-  // registered word, two cycles after read_en
-  output logic [239:0] read_word
+  // SRAM output, one cycle after read_en
+  output logic [239:0] read_data
 );
 
   logic         write_0;
@@ -55,35 +54,17 @@ module alf_stat_store (
     end
   end
 
-  // Word register
-  logic read_pending;
+  // Output of the bank read in the last cycle
   logic read_bank_q;
-  logic word_clk;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      read_pending <= 1'b0;
-      read_bank_q  <= 1'b0;
+      read_bank_q <= 1'b0;
     end else begin
-      read_pending <= read_en;
-      read_bank_q  <= read_bank;
+      read_bank_q <= read_bank;
     end
   end
 
-  alf_clock_gate u_word_gate (
-    .clk       (core_clk),
-    .reset     (core_reset),
-    .enable    (read_pending),
-    .scan_en   (scan_en),
-    .gated_clk (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    if (core_reset) begin
-      read_word <= '0;
-    end else begin
-      read_word <= read_bank_q ? rdata_1[239:0] : rdata_0[239:0];
-    end
-  end
+  assign read_data = read_bank_q ? rdata_1[239:0] : rdata_0[239:0];
 
 endmodule

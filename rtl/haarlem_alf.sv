@@ -297,7 +297,6 @@ module haarlem_alf #(
   alf_stat_store u_stat_store (
     .core_clk   (core_clk),
     .core_reset (core_reset),
-    .scan_en    (scan_en),
     .write_en   (store_write),
     .write_bank (store_write_bank),
     .write_addr (store_write_addr),
@@ -305,7 +304,7 @@ module haarlem_alf #(
     .read_en    (stat_read),
     .read_bank  (stat_read_bank),
     .read_addr  (stat_read_addr),
-    .read_word  (stat_word)
+    .read_data  (stat_word)
   );
 
   // Sequencer
@@ -442,6 +441,7 @@ module haarlem_alf #(
     .chroma_valid     (chroma_valid),
     .rate_terms       (rate_terms),
     .ctu_start        (ctu_start),
+    .ctu_bank         (take_bank),
     .ctu_index        (ctu_index),
     .ctu_picture      (ctu_picture),
     .ctu_started      (ctu_started),
