@@ -59,9 +59,7 @@ A beat transfers at a rising core_clk edge where ``stat_valid`` and
 bank to write into: a packet is written into the free bank of the ping-pong
 store, and a bank is freed when the sequencer has read its last statistics
 word. With two banks the ingest takes the next CTU while the current one
-runs, so ``stat_ready`` is low only while both banks hold CTUs, and in the one
-cycle after every beat with ``stat_last``, in which the ingest chooses the
-next bank from registered state. A beat's
+runs, so ``stat_ready`` is low only while both banks hold CTUs. A beat's
 ``stat_data`` and ``stat_last`` are sampled with the transfer only.
 
 Decision stream

@@ -43,6 +43,13 @@ to the candidate's 64-bit cost. After the last Cr row the decision adds the
 rate terms, picks the cheapest choice for each component and pushes the
 record into a two-entry output buffer.
 
+A bank of the statistics store is freed as soon as the sequencer has read its
+last word, about 15 cycles before the CTU's last cost update. What the record
+and the cost update still need is therefore copied out of the header at the
+CTU's start: the CTU index, picture index and picture flags go into a tag in
+the decision that is kept until the record is buffered, and each row result
+carries its class exponent into the outer multiply.
+
 At the start of a picture the candidate table is refilled (the gather) from
 the fixed filters, the stored sets and the new set that firmware wrote over
 the AXI4-Lite port. At the end of a picture the new set becomes the newest
@@ -203,7 +210,10 @@ engine from waiting for a flag that may not come:
   This sets ERROR bit 2 when the flag was absent.
 
 A picture ends after its last-of-picture CTU. The set update then happens when
-that CTU's record has been buffered.
+that CTU's record has been buffered. Before it starts a new picture the
+sequencer waits until no CTU is in flight, so the previous picture keeps its
+rate terms and masks up to its last record. A CTU starts only while the CTUs
+in flight and the records in the output buffer number fewer than two.
 
 Each picture needs a commit. Firmware programs the rate terms and, if it has
 one, writes the picture's new set into the new-set window, then writes the
