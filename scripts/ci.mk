@@ -1,0 +1,22 @@
+# Checks that CI runs on every landing, after the layout through detailed placement
+
+CI_OUT := build/ci
+
+.PHONY: function_checks lanes8_bench model_checks equiv_placed early_placed
+
+function_checks:
+	signoff run signoff/haarlem_alf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+lanes8_bench:
+	tests/run_bench.sh --lanes 8
+
+model_checks:
+	python3 model/test_model.py
+	python3 model/generate.py
+	git diff --exit-code --stat -- tests/cases
+
+equiv_placed: $(RESULTS)/6_detail_place.odb
+	$(EQUIV_RUN) -netlist $(RESULTS)/6_detail_place.v -out $(CI_OUT)/equiv -lanes $(LANES) -threads $(THREADS)
+
+early_placed: $(PLACED_DEF)
+	signoff run signoff/haarlem_alf.toml --early $(PLACED_DEF) --out $(CI_OUT)/early
