@@ -5,9 +5,7 @@ The plan was reviewed twice before design work, each time by reading the
 requirements and the plan alone and working concrete cases through them. Every
 finding below is a failing case of the plan as it then stood. The fix is now
 in the specification, and the last column names the testbench run, assertion
-or flow run that covers it. Run names are the bench's plusargs
-(``tb/haarlem_alf_tb.sv``); ``LANES 8`` is the own script that runs the same
-bench at 8 lanes.
+or flow run that covers it. Run names are the testbench's ``+test`` values (see the testbench's README).
 
 First review
 ------------
@@ -28,9 +26,9 @@ First review
      - serious
      - The sequencer waits LANES - 8 cycles before the first Cb row, and Cb
        and Cr have their own 16 cost accumulators.
-     - RUN_OVERRUN (Cb and Cr costs differ for every candidate, checked
-       against the model) at 12 and at 8 lanes; the holding-register
-       assertion in the RTL.
+     - ``ring`` (all 16 chroma candidates valid with distinct costs, checked
+       against the model), run at 12 lanes under sign-off and at 8 lanes by
+       ``tests/run_bench.sh``; the holding-register assertion in the RTL.
    * - 2
      - The new-set window opened only at the set update, a few cycles before
        the next gather, so a new set of 85 or more writes was masked in every
@@ -40,16 +38,17 @@ First review
      - The window opens at reset and at each gather's end, closes at the
        commit, and a write while it is closed gets SLVERR at once. Commits
        are latched one picture ahead and each gather waits for its own.
-     - RUN_WINDOW (back-to-back pictures with a new set in each, a new set in
-       the first picture after reset, a closed-window write answered SLVERR
-       while other registers answer).
+     - ``ring`` (eleven pictures back to back with a new set written while
+       the previous picture runs) and ``window`` (a new set in the first
+       picture after reset, closed-window writes answered SLVERR at once,
+       also during a gather).
    * - 3
      - A picture committed without a new set still moved the ring, listing a
        never-written slot as the newest set or evicting a valid one.
      - serious
      - The ring moves only after a picture whose commit had the new-set bit.
-     - RUN_NONEW (no new set in the first picture after reset and in one
-       mid-stream; masks and records against the model).
+     - ``ring`` (no new set after reset and in mid-stream) and ``directed``
+       (a picture without a new set), records against the model.
    * - 4
      - Registers behind idle clock gates missed a synchronous reset, leaving
        stale pointers and commits; a pass-through stage gated by its own
@@ -57,9 +56,10 @@ First review
      - serious
      - Every gate enable is ORed with the synchronized reset, and the
        pass-through valid flops are not gated.
-     - RUN_RESETS (each reset alone while its domain is idle, from a random
-       start, then an access in the first cycle after the window); the
-       single-word pass-through burst in the same run.
+     - ``reset_core``, ``reset_cfg_fab`` and ``reset_sweep`` (each reset
+       alone while its domain is idle and in mid-traffic, from a random
+       start, then an access in the first cycle after the window);
+       ``reset_cfg_fab`` also sends a single-word pass-through burst.
    * - 5
      - Picture boundaries rested on the header flags alone, so a missing
        first flag after power-up ran with a power-up table, and a missing
@@ -68,43 +68,46 @@ First review
      - A CTU with no picture open starts one, a first flag while a picture is
        open performs the missed update, wrong lengths and repairs set sticky
        bits, and the engine never waits for a beat or flag.
-     - RUN_FLAGS (each flag missing, stat_last early and late; status bits,
-       records against the model, no hang).
+     - ``boundaries`` (each flag missing, stat_last early and late, a lone
+       header; ERROR bits, records against the model, watchdog).
    * - 6
      - A flow SDC that held scan_en at 1 stopped every gated clock in the
        timer, so no shift hold was repaired behind a gate.
      - serious
      - The flow's SDC leaves scan_en free; only the sign-off modes hold it.
-     - Sign-off in shift mode, hold at the fast corner (not yet run).
+     - Sign-off in shift mode, hold at the fast corner (not yet run on a
+       routed layout).
    * - 7
      - The exponents and last flag were needed about 15 cycles after the
        CTU's bank was freed.
      - minor
      - A header register per bank, released at the last cost update, and the
        exponent carried with each row result.
-     - RUN_RANDOM (back-to-back CTUs with different exponents in every
-       class).
+     - ``random_a`` and ``random_b`` (back-to-back CTUs with random
+       exponents in every class).
    * - 8
      - After the ring moved, the previous CTU's "new set" was the new stored
        set 0, so the rate relation was wrong.
      - minor
      - The previous choice is off at the first CTU of each picture.
-     - RUN_PREVIOUS (a picture whose last CTU took the new set, then a
-       picture whose rates favour repeating it).
+     - ``ring`` (the previous choice cleared at a picture start, with rates
+       that favour repeating it).
    * - 9
      - The two-flop synchronizer lets handshakes complete after a reset
        input falls and drops words just after it rises.
      - minor
      - The interface specification states each port's window in edges of its
        clock around the reset input.
-     - RUN_RESETS (window checks on every port).
+     - ``reset_core``, ``reset_cfg_fab`` and ``reset_sweep`` (window checks
+       on every port).
    * - 10
      - Small SRAMs above the table group left only 27 to 39 um for 513 wires
        and the lanes.
      - minor
      - The three 128x64 SRAMs stand in one column in the south row, leaving a
        band of about 60 um.
-     - Global-route congestion map of the first placement (runs/).
+     - Global-route congestion map (not yet run; the placed layout picture in
+       runs/ shows the free band).
    * - 11
      - Extra M7 straps would break the track reservation, since a wide strap
        needs 0.072 um spacing.
@@ -117,19 +120,20 @@ First review
      - The 8 cycles run from the last Cr cost to the record entering its
        buffer.
      - The decision-latency assertion in the RTL, with dec_ready held low in
-       RUN_RANDOM.
+       ``random_a``.
    * - 13
      - Flat synthesis merges the term register copies, so one flop drives
        all 12 lanes.
      - minor
      - The copies are kept apart in synthesis.
-     - Netlist query in the flow's synthesis check.
+     - The synthesis script stops when a term copy is missing (60 copy flops
+       at 12 lanes).
    * - 14
      - 256 data bits, three statistics control pins and 513 pass-through
        pins make 772 west pins, not 771.
      - minor
      - Corrected in the plan.
-     - Pin-side check of the placed design.
+     - Pin-side check of the placed design (``scripts/check_placement.tcl``).
 
 Second review
 -------------
@@ -150,23 +154,23 @@ Second review
      - serious
      - Coefficients have 7 fractional bits and the cross term weight is
        -256, the -2 product shifted left by 7.
-     - RUN_SCALE (a CTU where a good filter must beat off, with the figures
-       of the example).
+     - ``directed`` (a weak but good filter beating off) and the model's own
+       test of the worked example (``model/test_model.py``).
    * - 16
      - Writing picture N+1's new set "into the new-set slot" while picture N
        was still open overwrote picture N's set before it was stored.
      - serious
      - The window addresses the slot that will be the new-set slot after any
        pending update.
-     - RUN_WINDOW (picture N+1's set written before picture N ends; picture
-       N's stored set checked).
+     - ``window`` (the window target after a pending update) and ``ring``
+       (the running picture's slot intact).
    * - 17
      - A second early commit could replace the latched one, so a picture ran
        with the next one's rates and a later gather waited for ever.
      - serious
      - A commit is accepted only while the window is open, else SLVERR with
        nothing changed.
-     - RUN_WINDOW (commit while one is latched).
+     - ``window`` (commit while one is latched).
    * - 18
      - A core reset alone pulled BVALID low before its handshake, and an
        accepted read was never answered.
@@ -174,8 +178,8 @@ Second review
      - During a core reset alone only the ready outputs are held low; a
        presented response stays, and an accepted, unfinished access is
        answered SLVERR.
-     - RUN_RESETS (core reset with a write response pending and with a read
-       accepted but unanswered).
+     - ``reset_core`` (a response held across the reset, a read and a write
+       held by a gather and ended by it).
    * - 19
      - The outcome of a wrong-length packet, such as the rest of a packet cut
        by a core reset, was undefined, and a CTU with no picture open could
@@ -183,5 +187,5 @@ Second review
      - serious
      - A wrong-length packet is discarded through its stat_last with no
        effect; any valid CTU with no picture open starts one.
-     - RUN_FLAGS (wrong lengths, a packet cut by a core reset, a CTU after a
-       picture ended).
+     - ``boundaries`` (wrong lengths, a CTU after a picture ended) and
+       ``reset_core`` (a packet cut by a core reset).
