@@ -10,3 +10,6 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_FILES) -out $(SYNTH_DIR) 
 
 # One layout stage script, which ends with a non-zero exit when its checks fail
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+
+# Equivalence of a netlist against the RTL, exit 0 only when proved
+EQUIV_RUN = tclsh tools/eqcheck/prove.tcl
