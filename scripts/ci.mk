@@ -15,7 +15,10 @@ model_checks:
 	python3 model/generate.py
 	git diff --exit-code --stat -- tests/cases
 
+# An empty command would leave a line starting with '-', which make runs with errors
+# ignored, so its absence fails first.
 equiv_placed: $(RESULTS)/6_detail_place.odb
+	test -n "$(EQUIV_RUN)"
 	$(EQUIV_RUN) -netlist $(RESULTS)/6_detail_place.v -out $(CI_OUT)/equiv -lanes $(LANES) -threads $(THREADS)
 
 early_placed: $(PLACED_DEF)
