@@ -55,6 +55,12 @@ set_reset_inputs {core_rst_n cfg_rst_n fab_rst_n}
 # Constraints
 read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 
+# Synthesis margin
+# Placement adds wire delay, scan muxes and padding spread that the estimate here does
+# not see, about 40 ps on the lane adders, so the core clock is built 60 ps inside its
+# uncertainty. The margin lives only in this script, never in the SDC.
+set_clock_uncertainty -setup [expr {28 + 60}] [get_clocks core_clk]
+
 # Build
 synthesize -stages $out/stages
 
