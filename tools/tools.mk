@@ -13,3 +13,6 @@ PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 
 # Equivalence of a netlist against the RTL, exit 0 only when proved
 EQUIV_RUN = tclsh tools/eqcheck/prove.tcl
+
+# Four-state simulation of a netlist with the kit's cell models, the testbench's top module follows
+SIM_NETLIST_RUN = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --top
