@@ -76,7 +76,8 @@
       "+test=reset_core",
       "+test=reset_cfg_fab",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=workload"
+      "+test=workload",
+      "+test=ties"
     ]
   },
   "spec": "doc/plan.rst",

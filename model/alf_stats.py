@@ -61,3 +61,46 @@ def random_filter(rng, taps, spread=40, extremes=False):
 
 def nudge(rng, coeffs, amount=3):
     return [int(np.clip(v + rng.integers(-amount, amount + 1), -128, 127)) for v in coeffs]
+
+
+def booth_digits(coefficient):
+    """Radix-4 Booth digits (-2 to 2) of a signed 8-bit coefficient, lowest first."""
+    bits = (coefficient & 0xFF) << 1
+    digits = []
+    for k in range(4):
+        window = bits >> (2 * k) & 0b111
+        digits.append((window & 1) + (window >> 1 & 1) - 2 * (window >> 2))
+    return digits
+
+
+def covering_filters(rng, taps, count=1, extremes=True):
+    """count random filters whose coefficients, taken together, put every nonzero digit at every
+    position (the lowest digit is never +2). With extremes each filter has one tap at -128 and
+    another at 127."""
+    wanted = {(k, d) for k in range(4) for d in (-2, -1, 1, 2)} - {(0, 2)}
+    while True:
+        filters = []
+        for _ in range(count):
+            coeffs = [int(v) for v in rng.integers(-128, 128, taps)]
+            if extremes:
+                low, high = rng.choice(taps, 2, replace=False)
+                coeffs[low] = -128
+                coeffs[high] = 127
+            filters.append(coeffs)
+        seen = {(k, d) for coeffs in filters for c in coeffs for k, d in enumerate(booth_digits(c))}
+        if wanted <= seen:
+            return filters
+
+
+def sparse_ctu_stats(rng, active, noise=0.3):
+    """A CTU whose classes are all zero except those in active, a dict of class: (target, level)."""
+    classes = []
+    for index in range(LUMA_CLASSES + 2):
+        taps = LUMA_TAPS if index < LUMA_CLASSES else CHROMA_TAPS
+        if index in active:
+            target, level = active[index]
+            classes.append(class_stats(rng, target, level, noise))
+        else:
+            zero = np.zeros((taps, taps), dtype=np.int64)
+            classes.append(ClassStats(zero.tolist(), [0] * taps, int(rng.integers(0, 16))))
+    return CtuStats(classes)

@@ -38,6 +38,7 @@ PROC_HELD_READ_CORE_RESET = 4
 PROC_HELD_WRITE_CORE_RESET = 5
 PROC_HELD_PAIR = 6
 PROC_RESET_SWEEP = 7
+PROC_HELD_CFG_RESET = 8
 
 # reset domains and first-cycle accesses
 CORE = 1
@@ -262,6 +263,15 @@ class Case:
         data, resp = self.engine.read(address)
         assert resp == m.OKAY
         self.proc(PROC_HELD_PAIR, address, data, cycles=POLL_BUDGET)
+
+    def held_write_cfg_reset(self, address, data):
+        """A window write held by the running gather and dropped at the bus by a cfg reset alone:
+        the core still performs it, and a read of the same word follows in the first cycle
+        after the reset."""
+        assert self.engine.write(address, data) == m.OKAY
+        expected, resp = self.engine.read(address)
+        assert resp == m.OKAY
+        self.proc(PROC_HELD_CFG_RESET, address, data, expected, cycles=POLL_BUDGET)
 
     def write_during_gather(self, address, data, latency=0):
         """A new-set window write while the gather runs: the window is still closed then."""

@@ -12,7 +12,7 @@ import alf_stats as st  # noqa: E402
 from cases import (
     CFG, CORE, FAB, FIRST_AXI, FIRST_PT, FIRST_STAT, OP_AXI_BACKGROUND, OP_DEC_MODE,
     OP_FIGURE_BEGIN, OP_FIGURE_END, OP_PT_MODE, OP_STAT_MODE, OP_WAIT_CYCLES,
-    START_ALONE_FROM_RANDOM, Case, zeros)  # noqa: E402
+    START_ALONE_FROM_RANDOM, Case, LumaSet, zeros)  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -402,6 +402,19 @@ def run_axi_traffic():
     case.read(m.FIXED_BASE + 8 * 80 + 4)
     case.write_read_same_cycle(m.ADDR_RATE + 16, 0xCAFE0004)
 
+    case.mark("every RATE register, whole words and then each strobe pattern")
+    # every byte of every register gets a value of its own, so a lost write or a strobe taken
+    # from the wrong lane reads back differently
+    for n in range(24):
+        case.write(m.ADDR_RATE + 4 * n, 0x01010101 * (n + 1) ^ 0x80C0E0F0)
+    for n in range(24):
+        case.read(m.ADDR_RATE + 4 * n)
+    for n in range(24):
+        strobes = (n % 15) + 1
+        case.write(m.ADDR_RATE + 4 * n, 0x11111111 * ((n % 7) + 1) ^ 0x0F0F0F0F, strb=strobes)
+    for n in range(24):
+        case.read(m.ADDR_RATE + 4 * n)
+
     first = configure(case)
     case.mark("picture 0 with traffic in mid-stream")
     slots = [case.ctu(first.luma, first.chroma[0], NOISE7),
@@ -654,6 +667,10 @@ def run_reset_cfg_fab():
     slot = case.ctu(second.luma, first.chroma[0], second.chroma[1])
     case.send(slot, 0x80, first=True, last=True)
     expect(case, luma=23)
+
+    case.mark("cfg reset alone while a fixed-filter write waits for the gather")
+    case.wait_gather_running()
+    case.held_write_cfg_reset(m.FIXED_BASE + 16 * 40 + 4, 0x6B5A4938)
     case.settle()
     return case
 
@@ -715,8 +732,95 @@ def run_workload():
     return case
 
 
+def tie_coverage(case, covered):
+    """Records the tie groups of the last CTU: its winner is the lowest candidate of a group of
+    equal costs, so a higher cost of the winner or a lower cost of any other member changes
+    the record."""
+    costs = case.engine.last_costs
+    table = case.engine.table
+    choices = m.unpack_record(case.records[-1])["choices"]
+    groups = []
+    for component, valid in ((0, table.luma_valid), (1, table.chroma_valid), (2, table.chroma_valid)):
+        winner = choices[component]
+        if winner is None:
+            groups.append([])
+            continue
+        group = [k for k, cost in enumerate(costs[component]) if valid[k] and cost == costs[component][winner]]
+        assert group[0] == winner
+        if len(group) > 1:
+            covered[component][0].add(winner)
+            covered[component][1].update(group[1:])
+        groups.append(group)
+    return groups
+
+
+def run_ties():
+    case = Case("ties", 23)
+    rng = case.rng
+    case.check_id()
+
+    # In luma class c, candidate k has filter a[c] when k >= c and b[c] otherwise, and class 24
+    # has a[24] everywhere. A CTU whose statistics are zero except in class c, and match a[c]
+    # there, is then won by candidate c in a tie with every valid candidate above it.
+    a = [st.covering_filters(rng, m.LUMA_TAPS)[0] for _ in range(m.LUMA_CLASSES)]
+    b = [st.covering_filters(rng, m.LUMA_TAPS)[0] for _ in range(m.LUMA_CLASSES - 1)]
+    filters = {c: a[c] for c in range(m.LUMA_CLASSES)}
+    filters.update({32 + c: b[c] for c in range(m.LUMA_CLASSES - 1)})
+    class_map = [[c if c <= s or c == 24 else 32 + c for c in range(m.LUMA_CLASSES)] for s in range(m.FIXED_SETS)]
+    case.mark("tie library: two filters a class, fixed set s takes the first in classes up to s")
+    case.load_fixed(filters)
+    case.load_class_map(class_map)
+
+    def luma_set(k):
+        return [a[c] if c <= k or c == 24 else b[c] for c in range(m.LUMA_CLASSES)]
+
+    # Chroma candidates of the last picture as palette entries. Picture j writes the entry of
+    # age 6 - j there, so the pictures before it see the same entries at lower ages.
+    palettes = [[st.covering_filters(rng, m.CHROMA_TAPS)[0] for _ in range(4)] for _ in range(2)]
+    final = [[0, 1, 1, 2, 2, 3, 3, 0], [0, 0, 1, 1, 2, 2, 3, 3]]
+
+    # per picture, each CTU's active luma class and the Cb and Cr palette entries it matches
+    plan = [
+        [(2, 3, 3)],
+        [(9, 3, 2)],
+        [(14, 3, 2)],
+        [(5, 3, 2)],
+        [(3, 3, 2)],
+        [(8, 2, 2)],
+        [(13, 2, 1), (19, 3, 2), (11, 1, 1)],
+        [(21, 1, 1), (24, 2, 0), (16, 3, 2), (22, 0, 3), (7, 1, 1)],
+    ]
+    covered = [(set(), set()) for _ in range(3)]
+    index = 0x900
+    for number, ctus in enumerate(plan):
+        last_picture = number == len(plan) - 1
+        case.mark("tie picture %d, %d stored sets" % (number, case.engine.count))
+        entry = [row[7] if last_picture else row[6 - number] for row in final]
+        new_set = LumaSet(luma_set(23 if last_picture else 22 - number),
+                          [palettes[comp][entry[comp]] for comp in range(2)])
+        case.write_new_set(new_set)
+        case.commit(True)
+        for n, (luma_class, cb_entry, cr_entry) in enumerate(ctus):
+            # Targets a little off the filters keep the row sums large, and low chroma levels
+            # keep the exponents small, so the low bits of every cost move from row to row.
+            active = {luma_class: (st.nudge(rng, a[luma_class], 8), float(rng.uniform(4.0, 10.0))),
+                      m.LUMA_CLASSES: (st.nudge(rng, palettes[0][cb_entry], 8), float(rng.uniform(5.0, 8.5))),
+                      m.LUMA_CLASSES + 1: (st.nudge(rng, palettes[1][cr_entry], 8), float(rng.uniform(5.0, 8.5)))}
+            slot = case.add_packet(st.sparse_ctu_stats(rng, active))
+            case.send(slot, index, first=(n == 0), last=(n == len(ctus) - 1))
+            groups = tie_coverage(case, covered)
+            assert len(groups[0]) > 1, "luma CTU %d without a tie" % index
+            index += 1
+    case.settle()
+    case.read_status()
+    case.coverage = [
+        "%s: winners of a tie %s, others in a tie %s" % (name, sorted(raised), sorted(lowered))
+        for name, (raised, lowered) in zip(("luma", "cb", "cr"), covered)]
+    return case
+
+
 RUNS = [run_directed, run_ring, run_window, run_boundaries, run_axi_traffic, run_random_a, run_random_b,
-        run_reset_core, run_reset_cfg_fab, run_reset_sweep, run_workload]
+        run_reset_core, run_reset_cfg_fab, run_reset_sweep, run_workload, run_ties]
 
 
 def main():
@@ -731,6 +835,7 @@ def main():
             " ".join(sorted(kinds))))
         if "-v" in sys.argv:
             print("\n".join(lines))
+            print("\n".join("  " + line for line in getattr(case, "coverage", [])))
 
 
 if __name__ == "__main__":

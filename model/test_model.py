@@ -160,6 +160,16 @@ def test_window_target_follows_pending_update():
     assert engine.ns_slot == 1 and engine.target_slot() == 1
 
 
+def test_booth_digits():
+    for coefficient in range(-128, 128):
+        digits = s.booth_digits(coefficient)
+        assert all(-2 <= d <= 2 for d in digits)
+        assert sum(d * 4 ** k for k, d in enumerate(digits)) == coefficient
+    assert s.booth_digits(-128) == [0, 0, 0, -2]
+    assert s.booth_digits(127) == [-1, 0, 0, 2]
+    assert 2 not in {s.booth_digits(c)[0] for c in range(-128, 128)}
+
+
 if __name__ == "__main__":
     tests = [v for k, v in sorted(globals().items()) if k.startswith("test_")]
     for test in tests:

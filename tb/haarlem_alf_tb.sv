@@ -29,6 +29,7 @@ module haarlem_alf_tb;
   localparam int PROC_HELD_WRITE_CORE_RESET = 5;
   localparam int PROC_HELD_PAIR = 6;
   localparam int PROC_RESET_SWEEP = 7;
+  localparam int PROC_HELD_CFG_RESET = 8;
 
   localparam int CORE = 1;
   localparam int CFG = 2;
@@ -270,8 +271,6 @@ module haarlem_alf_tb;
     return filler_core;
   endfunction
 
-  logic last_beat_before = 1'b0;
-
   always @(posedge core_clk) begin : stream_driver
     longint edge_number;
     logic offer;
@@ -298,13 +297,11 @@ module haarlem_alf_tb;
 
     // good packets taken minus records taken bounds the CTUs in the store from above; with at
     // most one there, a bank is free and stat_ready must be high
-    // the ingest may hold stat_ready low for the one cycle after a stat_last beat
     if (!core_rst_n)
       good_packets = 0;
     if (checks_armed && core_rst_n && (core_fall == 0 || core_rise > 8) && stat_valid && !stat_ready
-        && !last_beat_before && good_packets - records_since_reset + int'(packet_in_bank) <= 1)
+        && good_packets - records_since_reset + int'(packet_in_bank) <= 1)
       fail("stat_ready low while a bank of the statistics store is free");
-    last_beat_before = stat_valid && stat_ready && stat_last;
 
     if (!packet_active && queue_head != queue_tail && edge_number >= stream_release) begin
       packet_slot = queue_slot[queue_head % QUEUE];
@@ -425,6 +422,7 @@ module haarlem_alf_tb;
   logic [511:0] pt_hist_data [0:2];
   logic [511:0] pt_last_out = '0;
   logic pt_hold_ok = 1'b0;
+  logic pt_cleared = 1'b0;
   longint pt_words = 0;
   localparam logic [1:0] PT_STRICT = 2'd0;
   localparam logic [1:0] PT_MAY_DROP = 2'd1;
@@ -511,6 +509,16 @@ module haarlem_alf_tb;
     endcase
     pt_hold_ok = source_class == PT_STRICT && pt_class[1] != PT_DROP;
     pt_last_out = pt_out_data;
+
+    // a fab reset clears both stages, so pt_out_data stays zero until the next word leaves; by E6
+    // the reset has acted even with a three-edge synchronizer
+    if (!fab_rst_n && fab_fall >= 6)
+      pt_cleared = 1'b1;
+    else if (pt_out_valid === 1'b1)
+      pt_cleared = 1'b0;
+    if (pt_cleared && pt_out_data !== '0)
+      fail($sformatf("pt_out_data not zero after a fab reset before the first word (fab edge %0d)",
+                     fab_cycle + 1));
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -1035,6 +1043,60 @@ module haarlem_alf_tb;
       fail("register write taken while a held window read was unanswered");
   endtask
 
+  // a window write held by a running gather, then a cfg reset alone: the core still performs the
+  // write once the gather ends, and a read offered in the first cycle after the reset is taken
+  // within the window and answered only after that write, with its data
+  task automatic proc_held_cfg_reset(input logic [15:0] address, input logic [31:0] data,
+                                     input logic [31:0] expect_data);
+    int waited;
+    @(posedge cfg_clk);
+    axi_bready <= 1'b0;
+    axi_awaddr <= address;
+    axi_wdata <= data;
+    axi_wstrb <= 4'hF;
+    axi_awvalid <= 1'b1;
+    axi_wvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > AXI_TIMEOUT)
+        fail("window write during a gather never taken");
+    end while (!axi_awready);
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    repeat (16) begin
+      @(posedge cfg_clk);
+      if (axi_bvalid)
+        fail("window write answered while the gather should hold it");
+    end
+
+    pulse_cfg(CFG_RESET_CYCLES);
+    axi_araddr <= address;
+    axi_arvalid <= 1'b1;
+    axi_rready <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > 64)
+        fail("read offered in the first cycle after a cfg reset never taken");
+    end while (!axi_arready);
+    if (cfg_cycle + 1 > cfg_rise_edge + 5)
+      fail($sformatf("read offered in the first cycle after a cfg reset taken %0d cycles after R1",
+                     cfg_cycle + 1 - cfg_rise_edge));
+    axi_arvalid <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      if (++waited > AXI_TIMEOUT)
+        fail("read behind a write dropped by a cfg reset never answered");
+    end while (!axi_rvalid);
+    if (axi_rresp !== OKAY || axi_rdata !== expect_data)
+      fail($sformatf("read behind a dropped window write returned %08x (%b), expected %08x", axi_rdata,
+                     axi_rresp, expect_data));
+    axi_rready <= 1'b0;
+    repeat (8) @(posedge core_clk);
+  endtask
+
   // a write, then a read, with a reset at every core cycle of the transfer; RATE[23] is the target
   int sweep_index = 23;
 
@@ -1302,6 +1364,7 @@ module haarlem_alf_tb;
             PROC_HELD_WRITE_CORE_RESET: proc_held_core_reset(1'b1, b[15:0], c, d);
             PROC_HELD_PAIR: proc_held_pair(b[15:0], c);
             PROC_RESET_SWEEP: proc_reset_sweep(b);
+            PROC_HELD_CFG_RESET: proc_held_cfg_reset(b[15:0], c, d);
             default: fail($sformatf("unknown procedure %0d", a));
           endcase
         end
