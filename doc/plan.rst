@@ -386,9 +386,30 @@ fakeram7_128x64 (chroma, fixed,  3      16.72 x 21.6      1,083
 class map)
 ===============================  =====  ================  ==========
 
-With about 8,000 um2 of standard cells the core is (8,000 + 13,691) / 0.52
-= 41,700 um2, about 290 x 145 um. The exact outline is taken from the frozen
-netlist at RTL freeze and derived here then.
+The plan's first estimate was about 8,000 um2 of standard cells, which gave a
+core of (8,000 + 13,691) / 0.52 = 41,700 um2, about 290 x 145 um.
+
+The outline is now fixed from the netlist of the frozen RTL (12 lanes, 40,350
+cells, 6,842 um2 of standard cells before scan):
+
+=====================  ===============================================  ===============
+quantity               derivation                                       value
+=====================  ===============================================  ===============
+core area              (6,842 + 13,692) / 0.52                          39,488 um2
+core height            sqrt(39,488 / 2), rounded to whole rows of       140.400 um
+                       0.270 um                                         (520 rows)
+core width             twice the height, rounded to whole sites of      280.800 um
+                       0.054 um                                         (5,200 sites)
+core                   280.800 x 140.400 um                             39,424 um2,
+                                                                        52.1%
+core margin            8 rows on every side, room for the pin channels  2.160 um
+                       and the grid's outer straps
+die                    285.120 x 144.720 um                             41,263 um2
+=====================  ===============================================  ===============
+
+Scan flops, the scan enable tree and placement repair raise the placed
+utilization to about 56%, and the clock trees and hold repair take the routed
+cell area to about 10,200 um2.
 
 The SRAMs are 84 um tall, so two never stand above one another. Their pins
 are all on one edge, on M4, with M1 to M4 blocked over them. The statistics
