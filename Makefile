@@ -1,4 +1,4 @@
-# Haarlem-ALF build: synthesis and layout through detailed placement
+# Haarlem-ALF build: synthesis, layout to GDS and hand-off views
 
 include tools/tools.mk
 
@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := haarlem_alf
-THREADS := 6
+THREADS := 8
 LANES := 12
 
 # Stage outputs
@@ -17,6 +17,8 @@ RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
 
 RTL_FILES := rtl/files.f
 FLOW_SDC := constraints/flow.sdc
@@ -24,6 +26,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 NETLIST := $(SYNTH_NETLIST)
 PLACED_DEF := $(RESULTS)/6_detail_place.def
 PICTURE := $(BUILD)/$(DESIGN)_placed.png
+FINAL_DEF := $(FINAL)/$(DESIGN).def
+FINAL_GDS := $(FINAL)/$(DESIGN).gds
+VIEWS_SDC := constraints/func.sdc
+CORNERS := slow fast
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -34,14 +40,27 @@ export FLOW_REPORTS := $(abspath $(REPORTS))
 export FLOW_SDC
 export NETLIST
 export PLACED_DEF
+export FLOW_FINAL := $(abspath $(FINAL))
+export FLOW_VIEWS := $(abspath $(VIEWS))
+export VIEWS_SDC
+
+# Kit views for the GDS merge
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram7_256x256 fakeram_256x128 fakeram7_128x64,$(PLATFORM)/lef/$(sram).lef)
+GDS_CELLS := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 RTL_SOURCES = $(shell test -f $(RTL_FILES) && sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) | tr -s ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$')
 SDC_SOURCES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place picture \
-	check_placement ci clean FORCE
-all: place picture
+	check_placement cts cts_repair global_route detail_route route eco finish gds final views \
+	ci clean FORCE
+all: place picture final views
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/1_floorplan.odb
@@ -52,6 +71,17 @@ scan_stitch: $(RESULTS)/5_scan_stitch.odb
 detail_place: $(RESULTS)/6_detail_place.odb
 place: detail_place
 picture: $(PICTURE)
+cts: $(RESULTS)/7_cts.odb
+cts_repair: $(RESULTS)/8_cts_repair.odb
+global_route: $(RESULTS)/9_global_route.odb
+detail_route: $(RESULTS)/10_detail_route.odb
+route: detail_route
+eco: $(RESULTS)/11_eco.odb
+finish: $(RESULTS)/12_finish.odb
+gds: $(FINAL_GDS)
+final: finish gds
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc \
+	$(VIEWS)/$(DESIGN).v $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 
 # The checks that CI runs on every landing
 ci: check_placement
@@ -112,6 +142,52 @@ $(eval $(call content_stamp,detail_place,$(RESULTS)/5_scan_stitch.odb $(SDC_SOUR
 $(RESULTS)/6_detail_place.odb $(PLACED_DEF) &: $(STAMPS)/detail_place.sum
 	$(call run_stage,detail_place)
 
+# Clock trees, routing and fill
+$(eval $(call content_stamp,cts,$(RESULTS)/6_detail_place.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/cts.tcl))
+$(RESULTS)/7_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts)
+
+$(eval $(call content_stamp,cts_repair,$(RESULTS)/7_cts.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/cts_repair.tcl))
+$(RESULTS)/8_cts_repair.odb: $(STAMPS)/cts_repair.sum
+	$(call run_stage,cts_repair)
+
+$(eval $(call content_stamp,global_route,$(RESULTS)/8_cts_repair.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/global_route.tcl))
+$(RESULTS)/9_global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_stage,global_route)
+
+$(eval $(call content_stamp,detail_route,$(RESULTS)/9_global_route.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/detail_route.tcl))
+$(RESULTS)/10_detail_route.odb: $(STAMPS)/detail_route.sum
+	$(call run_stage,detail_route)
+
+$(eval $(call content_stamp,eco,$(RESULTS)/10_detail_route.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/eco.tcl))
+$(RESULTS)/11_eco.odb: $(STAMPS)/eco.sum
+	$(call run_stage,eco)
+
+$(eval $(call content_stamp,finish,$(RESULTS)/11_eco.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/finish.tcl))
+$(RESULTS)/12_finish.odb $(FINAL_DEF) $(FINAL)/$(DESIGN).v $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN)_$(corner).spef) &: $(STAMPS)/finish.sum
+	$(call run_stage,finish)
+
+# GDS
+$(eval $(call content_stamp,gds,$(FINAL_DEF) flow/gds.py))
+$(FINAL_GDS): $(STAMPS)/gds.sum
+	@mkdir -p $(FINAL) $(LOGS)
+	$(PYTHON) flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '^fakeram' \
+		--out $@ 2>&1 | tee $(LOGS)/gds.log
+	@test -s $@
+
+# Hand-off views, one corner a session
+$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_finish.odb $(FINAL)/$(DESIGN)_%.spef $(SDC_SOURCES) $(FLOW_COMMON) flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	@test -s $@
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -s $@
+$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
+	cp $< $@
+$(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_%.spef
+	cp $< $@
+
 # Picture
 $(eval $(call content_stamp,picture,$(PLACED_DEF) $(FLOW_COMMON) flow/picture.tcl))
 $(PICTURE): $(STAMPS)/picture.sum
@@ -128,6 +204,17 @@ $(REPORTS)/check_placement.rpt: $(STAMPS)/check_placement.sum
 check_placement: $(REPORTS)/check_placement.rpt
 
 clean:
-	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(PICTURE)
+	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(PICTURE) $(FINAL) $(VIEWS)
 
 FORCE:
+include scripts/ci.mk
+include scripts/signoff/own_checks.mk
+
+# Sign-off: the layout to GDS and the views, then the sign-off command and the own
+# checks; both always run, and either one failing fails the target.
+.PHONY: signoff
+signoff: final views
+	status=0; \
+	signoff run signoff/haarlem_alf.toml --out build/signoff/haarlem_alf || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status

@@ -78,4 +78,25 @@ puts "kit rules: $blockages reserved tracks blocked on $rules(reserved_layers)"
 if {[$block findNonDefaultRule $rules(trunk_rule)] eq "NULL"} {
     create_ndr -name $rules(trunk_rule) -spacing $rules(trunk_spacing)
 }
-set_routing_layers -signal $rules(route_bottom)-$rules(route_top) -clock $rules(leaf_bottom)-$rules(route_top)
+set_routing_layers -signal $rules(route_bottom)-$rules(route_top) \
+    -clock [lindex $rules(trunk_layers) 0]-[lindex $rules(trunk_layers) end]
+
+# Clock net layers
+# The clock range above reaches only part of the trunks (the roots of the gated trees
+# were left on M4 and M5) and none of the leaves, so every stage that routes gives each
+# clock net its layers. Buffers added later on a net keep its range.
+# The layer range per net is set by a hook kept with the tool notes, since OpenROAD
+# has no command of its own for it.
+source [file join [file dirname [file normalize [info script]]] .. tools hooks net_layers.tcl]
+
+proc keep_clock_layers {} {
+    global rules
+    set nets {trunk {} leaf {}}
+    foreach entry [clock_nets] {
+        dict lappend nets [lindex $entry 2] [[lindex $entry 0] getName]
+    }
+    route_nets_on_layers [dict get $nets trunk] [lindex $rules(trunk_layers) 0] [lindex $rules(trunk_layers) end]
+    route_nets_on_layers [dict get $nets leaf] $rules(leaf_bottom) $rules(leaf_top)
+    puts "kit rules: [llength [dict get $nets trunk]] clock trunk nets on $rules(trunk_layers),\
+        [llength [dict get $nets leaf]] leaf nets on $rules(leaf_bottom) to $rules(leaf_top)"
+}

@@ -10,7 +10,16 @@ foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
 }
 
 # Libraries
-# Only the slow corner is loaded, since placement is judged at SS, 0.63 V and 100 C.
+# Placement is judged at SS, 0.63 V and 100 C alone. From the clock tree on, a stage sets
+# flow_corners to {slow fast} before it sources this file, and a view is written with one
+# corner loaded. The SRAMs have only a typical view, which serves every corner.
+if {![info exists flow_corners]} {
+    set flow_corners slow
+}
+set corner_libraries {slow SS fast FF}
+if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $kit(vt_tags) {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -18,13 +27,17 @@ foreach vt $kit(vt_tags) {
 foreach sram $kit(srams) {
     read_lef $platform/lef/$sram.lef
 }
-foreach vt $kit(vt_names) {
-    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-        read_liberty $library
+foreach corner $flow_corners {
+    set corner_option [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+    set tag [dict get $corner_libraries $corner]
+    foreach vt $kit(vt_names) {
+        foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+            read_liberty {*}$corner_option $library
+        }
     }
-}
-foreach sram $kit(srams) {
-    read_liberty $platform/lib/NLDM/$sram.lib
+    foreach sram $kit(srams) {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$sram.lib
+    }
 }
 
 # Wire estimates, once a design is loaded

@@ -6,9 +6,9 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
-synth = "build/haarlem_alf/1_synth/haarlem_alf.v"
-def = "build/haarlem_alf/final/haarlem_alf.def"
-gds = "build/haarlem_alf/final/haarlem_alf.gds"
+synth = "build/flow/synth/haarlem_alf.v"
+def = "build/flow/final/haarlem_alf.def"
+gds = "build/flow/final/haarlem_alf.gds"
 
 [[mode]]
 name = "func"

@@ -25,3 +25,9 @@ set rules(trunk_rule) clock_trunk
 set rules(trunk_spacing) {M6 0.064 M7 0.064}
 set rules(leaf_bottom) M2
 set rules(leaf_top) M5
+
+# The trunks' pin access runs down to M1, so a share of their wire stays below M6.
+set rules(trunk_share_min) 0.90
+
+# Threshold mix
+set rules(slvt_share_max) 28.0

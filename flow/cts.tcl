@@ -1,0 +1,223 @@
+# Clock tree synthesis
+
+set flow_corners {slow fast}
+source [file dirname [info script]]/load.tcl
+
+read_db $results/6_detail_place.odb
+source [file dirname [info script]]/kit_rules.tcl
+set_wire_estimates
+read_flow_sdc $::env(FLOW_SDC)
+set_dont_use $place(dont_use)
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Port buffers
+# Every data port gets a buffer of its own. Those of the fenced pass-through stages join
+# the fence of the flop that they drive or that drives them.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $cts(port_buffer)
+set port_buffers 0
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    incr port_buffers
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        foreach other [$net getITerms] {
+            set group [[$other getInst] getGroup]
+            if {[$other getInst] ne $inst && $group ne "NULL" && [$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr fenced
+            }
+        }
+    }
+}
+puts "cts: $port_buffers port buffers, $fenced of them in the pass-through fences"
+detailed_placement
+check_placement -verbose
+
+# SRAM clock pins off
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $cts(sram_clock_pin)]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $cts(sram_clock)} {
+        flow_fail "SRAM [$inst getName] is not clocked straight from $cts(sram_clock)"
+        continue
+    }
+    $iterm disconnect
+    lappend sram_pins $iterm
+}
+flow_stop_on_failure cts
+
+# Trees
+# The trunk rule is given below, net by net, so the builder adds none of its own.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -max_skew $cts(max_skew) -apply_ndr none -no_gate_clones
+
+# SRAM clock pins onto the register tree
+# Each SRAM gets a buffer of its own. Its feed, among the nets that drive the leaf
+# buffers nearest the SRAM and the nets one level above them, and its size are tried in
+# turn, and the pair whose SRAM clock arrives nearest the registers' mean at SS is kept.
+# Joined straight to a leaf net, the SRAM pin's load slowed that leaf's edge, and a
+# leaf-sized buffer on the nearest feed came 30 to 60 ps late once routed.
+set leaf_buffers {}
+foreach entry [clock_nets] {
+    lassign $entry net clock kind gated
+    if {$clock ne $cts(sram_clock) || $kind ne "leaf" || $gated} continue
+    set driver ""
+    set flops 0
+    set gates 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            if {[string match BUF* $master]} { set driver [$iterm getInst] }
+        } elseif {[string match ICG* $master]} {
+            incr gates
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            incr flops
+        }
+    }
+    if {$driver ne "" && $flops > 0 && $gates == 0} {
+        lappend leaf_buffers $driver
+    }
+}
+if {[llength $leaf_buffers] == 0} {
+    flow_fail "no ungated leaf buffer of $cts(sram_clock) to take the SRAM clocks"
+}
+flow_stop_on_failure cts
+
+proc feed_of {inst} {
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [list $net [[[$iterm getInst] findITerm A] getNet]]
+        }
+    }
+    return [list $net]
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set target [mean_clock_arrival $cts(sram_clock) slow]
+set halo [expr {round($floorplan(halo) * $dbu)}]
+foreach iterm $sram_pins {
+    set sram [$iterm getInst]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] x y
+        lappend ranked [list [expr {abs($x - $px) + abs($y - $py)}] $buffer]
+    }
+    set feeds {}
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$cts(sram_feed_candidates) - 1}]] {
+        foreach net [feed_of [lindex $entry 1]] {
+            if {$net ni $feeds} {
+                lappend feeds $net
+            }
+        }
+    }
+
+    $iterm connect [lindex $feeds 0]
+    set macro [$sram getBBox]
+    set x [expr {$px < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] - 2 * $halo : [$macro xMax] + 2 * $halo}]
+    set name [$sram getName]/$cts(sram_clock_pin)
+    insert_buffer -buffer_cell [lindex $cts(sram_buffers) 0] -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$py / double($dbu)}]] \
+        -buffer_name sram_clock -net_name sram_clock
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+
+    set best ""
+    foreach feed $feeds {
+        foreach cell $cts(sram_buffers) {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set gap [expr {abs([get_property [get_pins $name] arrival_max_rise] - $target)}]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap $feed $cell]
+            }
+        }
+    }
+    lassign $best gap feed cell
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %s through its own %s on %s, %.1f ps from the registers' mean" \
+        $name $cell [$feed getName] $gap]
+}
+estimate_parasitics -placement
+
+# Trunk rule
+set trunks 0
+set leaves 0
+foreach entry [clock_nets] {
+    lassign $entry net clock kind
+    if {$kind eq "trunk"} {
+        assign_ndr -ndr $rules(trunk_rule) -net [$net getName]
+        incr trunks
+    } else {
+        incr leaves
+    }
+}
+puts "cts: $trunks trunk nets with $rules(trunk_rule), $leaves leaf nets"
+
+# Legalization
+detailed_placement
+check_placement -verbose
+
+# Insertion match
+# cfg_clk's registers must see the same insertion delay as core_clk's at SS. Where its
+# tree comes out earlier, buffers go in at its root, one at a time.
+proc mean_latency {clock} {
+    return [mean_clock_arrival $clock slow]
+}
+set root_net [[$block findBTerm cfg_clk] getNet]
+for {set added 0} {$added < 8} {incr added} {
+    set gap [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
+    if {$gap <= $cts(match_tolerance)} break
+    insert_buffer -net [$root_net getName] -buffer_cell $cts(delay_buffer) \
+        -buffer_name cfg_clk_match -net_name cfg_clk_match
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "cts: %d buffers added at the cfg_clk root" $added]
+
+# Reports
+set summary [open $reports/cts_summary.txt w]
+foreach clock $cts(clocks) {
+    foreach corner {slow fast} {
+        set line [format "%-8s %-5s mean_latency_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+        puts $summary $line
+        puts "cts: $line"
+    }
+}
+close $summary
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_skew
+report_cts -out_file $reports/cts.rpt
+
+if {abs([mean_latency core_clk] - [mean_latency cfg_clk]) > $cts(match_tolerance)} {
+    flow_fail [format "cfg_clk insertion %.1f ps against core_clk %.1f ps" [mean_latency cfg_clk] [mean_latency core_clk]]
+}
+
+# Checks and results
+global_connect
+check_clock_cells
+report_vt_mix cts
+check_macros
+check_reserved_tracks cts
+check_supplies
+write_db $results/7_cts.odb
+flow_finish cts

@@ -1,0 +1,96 @@
+# Repair rounds on the routed design, on extracted parasitics
+
+set flow_corners {slow fast}
+source [file dirname [info script]]/load.tcl
+
+read_db $results/10_detail_route.odb
+source [file dirname [info script]]/kit_rules.tcl
+set_wire_estimates
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+keep_clock_layers
+set_dont_use $place(dont_use)
+
+set block [ord::get_db_block]
+set rules_file $platform/$route(extraction_rules)
+
+proc extract_corners {stage} {
+    global rules_file results flow_corners
+    extract_parasitics -ext_model_file $rules_file
+    write_spef $results/${stage}.spef
+    foreach corner $flow_corners {
+        read_spef -corner $corner $results/${stage}.spef
+    }
+}
+
+proc failing {} {
+    global route
+    return [expr {[sta::worst_slack_cmd max] < [sta::time_ui_sta $route(setup_margin)]
+                  || [sta::worst_slack_cmd min] < 0}]
+}
+
+# Cell places and masters, to find the nets whose pins a round changed
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+extract_corners 11_eco_start
+report_timing_summary eco_before
+
+# Rounds
+# Each round repairs on the extracted wires, legalizes, drops the wires of every net that
+# touches a new, moved or resized cell, and routes those nets again.
+for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
+    set before [cell_state]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route(setup_margin)
+    repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round rewires [dict size $touched] nets"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+    extract_corners 11_eco_round$round
+    report_timing_summary eco_round$round
+}
+
+# Reports
+report_timing_summary eco
+report_checks -path_delay max -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/eco_setup_paths.rpt
+report_checks -path_delay min -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/eco_hold_paths.rpt
+
+# Checks and results
+# Without a round, the router's report of the detailed routing stands for this stage.
+global_connect
+write_db $results/11_eco.odb
+if {$round == 1} {
+    file copy -force $reports/detail_route_drc.rpt $reports/eco_drc.rpt
+}
+check_routed_design eco $reports/eco_drc.rpt
+check_clock_cells
+report_vt_mix eco
+check_supplies
+flow_finish eco
