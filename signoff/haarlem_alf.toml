@@ -106,3 +106,18 @@ name = "*"
 modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "constant_output"
+names = ["dec_data[48]", "dec_data[49]", "dec_data[50]", "dec_data[51]", "dec_data[52]", "dec_data[53]", "dec_data[54]", "dec_data[55]", "dec_data[56]", "dec_data[57]", "dec_data[58]", "dec_data[59]", "dec_data[60]", "dec_data[61]", "dec_data[62]", "dec_data[63]"]
+reason = "bits 63 to 48 of the decision record are zero by the specification (Decision record)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "stat_data[240]", "stat_data[241]", "stat_data[242]", "stat_data[243]", "stat_data[244]", "stat_data[245]", "stat_data[246]", "stat_data[247]", "stat_data[248]", "stat_data[249]", "stat_data[250]", "stat_data[251]", "stat_data[252]", "stat_data[253]", "stat_data[254]", "stat_data[255]"]
+reason = "AXI addresses are word aligned and bits 255 to 240 of a statistics beat are ignored, by the interface specification"
