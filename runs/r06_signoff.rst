@@ -14,9 +14,16 @@ None of these is a fault. The two latches are the lockup latches where a scan
 chain passes from one clock domain to the next. Record bits 63 to 48 are zero
 by the specification, and AXI address bits 1:0 and statistics bits 255:240 are
 ignored by the interface specification. Each is now listed under [[allow]] with
-its reason, and the whole run was repeated on the same layout.
+its reason, and the whole run was repeated on the same layout. The repeat
+passed every check, in 23 minutes::
 
-Figures of the first run, which ``signoff.csv`` holds:
+    PASS  structure    7 of 7 items passed
+    ...
+    SIGNOFF PASS haarlem_alf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and gave the same figures.
+
+Figures of both runs, which ``signoff.csv`` holds:
 
 =====================  ===================================
 figure                 value
