@@ -99,3 +99,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 17300
+
+# outline fixed at RTL freeze: 2:1 core of 280.8 x 140.4 um at 52% starting utilization,
+# 2.16 um margin, so a die of 285.12 x 144.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 41263
