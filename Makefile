@@ -54,11 +54,11 @@ GDS_CELLS := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 RTL_SOURCES = $(shell test -f $(RTL_FILES) && sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) | tr -s ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$')
 SDC_SOURCES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl $(wildcard tools/hooks/*.tcl)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place picture \
-	check_placement cts cts_repair global_route detail_route route eco finish gds final views \
+	check_placement cts scan_order cts_repair global_route detail_route route eco finish gds final views \
 	ci clean FORCE
 all: place picture final views
 
@@ -72,6 +72,7 @@ detail_place: $(RESULTS)/6_detail_place.odb
 place: detail_place
 picture: $(PICTURE)
 cts: $(RESULTS)/7_cts.odb
+scan_order: $(RESULTS)/7_1_scan_order.odb
 cts_repair: $(RESULTS)/8_cts_repair.odb
 global_route: $(RESULTS)/9_global_route.odb
 detail_route: $(RESULTS)/10_detail_route.odb
@@ -147,7 +148,11 @@ $(eval $(call content_stamp,cts,$(RESULTS)/6_detail_place.odb $(SDC_SOURCES) $(R
 $(RESULTS)/7_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
 
-$(eval $(call content_stamp,cts_repair,$(RESULTS)/7_cts.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/cts_repair.tcl))
+$(eval $(call content_stamp,scan_order,$(RESULTS)/7_cts.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/scan_order.tcl))
+$(RESULTS)/7_1_scan_order.odb: $(STAMPS)/scan_order.sum
+	$(call run_stage,scan_order)
+
+$(eval $(call content_stamp,cts_repair,$(RESULTS)/7_1_scan_order.odb $(SDC_SOURCES) $(ROUTE_COMMON) flow/cts_repair.tcl))
 $(RESULTS)/8_cts_repair.odb: $(STAMPS)/cts_repair.sum
 	$(call run_stage,cts_repair)
 

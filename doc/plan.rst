@@ -465,13 +465,27 @@ between two reserved tracks. The block's supply pins are its M9 straps.
 Static drop is held to 2.5% per rail at the typical corner, with SRAM powers
 of 4 mW for a 256x256, 2.5 mW for a 256x128 and 1 mW for a 128x64.
 
-The core tree targets 80 ps of skew and 350 ps of insertion delay, and the
-SRAM clock pins join the register tree. The cfg_clk tree is built separately
+The core tree targets 80 ps of skew and 350 ps of insertion delay over the
+registers, and the SRAM clock pins join the register tree. Each SRAM is clocked
+50 ps (within 20 ps) ahead of the registers' mean arrival at SS, through a
+buffer of its own fed from higher up the tree. Its inputs need 50 ps of hold
+at every corner, and before any repair the worst of them missed hold by 21 ps
+at FF with the SRAMs on the mean, so the lead (about 30 ps at FF) lets them
+meet hold without delay cells. The cost is setup time at the SRAM inputs,
+which had over 300 ps to spare at SS, and the read paths gain the same time.
+The lead is not counted into the skew figure. The cfg_clk tree is built separately
 and its insertion delay is matched to core_clk's so that the paths between
 them hold. Clock gates (ICGx1, SE on ``scan_en``) gate every register group
 with an enable: lanes, costs, ingest, table and set registers, pass-through
 data stages and configuration registers. Flops and clock buffers are LVT, and
 SLVT is used only where a path needs it, at most 28% of cells.
+
+Hold repair aims 5 ps past the 8 ps hold uncertainty. On one layout the
+flow's own hold slack read 2.2 ps better than the sign-off command's at FF
+(r05 against r06), and the rest is left for flat timing of the block in its
+parent. The kit's delay cells (HB1xp67 to HB4xp67) are barred with the other
+narrow cells and are allowed for hold repair alone, where one of them does the
+work of several small buffers.
 
 Scan
 ----
@@ -480,7 +494,14 @@ Every register becomes a scan flop after the floorplan and is stitched into 24
 chains by location after a first global placement, with lengths that differ
 by at most one. Chains are ordered by clock domain, and a chain that crosses
 from one domain to another gets a lockup latch. No chain ends on a
-synchronizer's first stage. The scan ports stand in the RTL with
+synchronizer's first stage. Once the clock trees are built, the chains are
+stitched again with the same lengths and rules in the order of the tree: leaf
+groups (the registers under one clock gate, or under one buffer of the level
+above the leaves) follow each other by distance, the leaves of a group go
+from the latest clock arrival to the earliest, and the flops of a leaf follow
+the nearest neighbour. Stitched by location alone, 8,591 of the 14,167 scan
+hops crossed between clock-gate branches, whose arrivals differ by up to the
+tree's skew, and those hops took about 9,600 of the 14,051 hold buffers. The scan ports stand in the RTL with
 ``scan_out`` tied low and are rewired by the stitch. The flow's constraints
 leave ``scan_en`` free, because a clock gate whose SE is held at 1 passes no
 edge in the timer and the shift paths behind it would get no hold repair; the

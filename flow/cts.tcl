@@ -62,8 +62,10 @@ clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own. Its feed, among the nets that drive the leaf
-# buffers nearest the SRAM and the nets one level above them, and its size are tried in
-# turn, and the pair whose SRAM clock arrives nearest the registers' mean at SS is kept.
+# buffers nearest the SRAM and the nets above them whose own arrival leaves room for
+# the buffer and its wire, and its size are tried in turn, and the pair whose SRAM
+# clock arrives nearest its target at SS is kept. The target is the registers' mean
+# less the SRAM clock lead.
 # Joined straight to a leaf net, the SRAM pin's load slowed that leaf's edge, and a
 # leaf-sized buffer on the nearest feed came 30 to 60 ps late once routed.
 set leaf_buffers {}
@@ -92,19 +94,26 @@ if {[llength $leaf_buffers] == 0} {
 }
 flow_stop_on_failure cts
 
-proc feed_of {inst} {
+proc feeds_of {inst levels} {
+    set feeds {}
     set net [[$inst findITerm A] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [list $net [[[$iterm getInst] findITerm A] getNet]]
+    for {set level 0} {$level < $levels && $net ne "NULL"} {incr level} {
+        lappend feeds $net
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq ""} break
+        set net [[$driver findITerm A] getNet]
     }
-    return [list $net]
+    return $feeds
 }
 
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set target [mean_clock_arrival $cts(sram_clock) slow]
+set target [expr {[mean_clock_arrival $cts(sram_clock) slow] - $cts(sram_clock_lead)}]
 set halo [expr {round($floorplan(halo) * $dbu)}]
 foreach iterm $sram_pins {
     set sram [$iterm getInst]
@@ -118,11 +127,20 @@ foreach iterm $sram_pins {
     }
     set feeds {}
     foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$cts(sram_feed_candidates) - 1}]] {
-        foreach net [feed_of [lindex $entry 1]] {
-            if {$net ni $feeds} {
-                lappend feeds $net
+        foreach net [feeds_of [lindex $entry 1] $cts(sram_feed_levels)] {
+            if {$net in $feeds} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set arrival [get_property [get_pins [[$other getInst] getName]/Y] arrival_max_rise]
+                if {$arrival >= $target - $cts(sram_buffer_delay_max) && $arrival <= $target - $cts(sram_buffer_delay_min)} {
+                    lappend feeds $net
+                }
             }
         }
+    }
+    if {[llength $feeds] == 0} {
+        flow_fail "no feed for [$sram getName] arrives between [expr {$target - $cts(sram_buffer_delay_max)}] and [expr {$target - $cts(sram_buffer_delay_min)}] ps"
+        flow_stop_on_failure cts
     }
 
     $iterm connect [lindex $feeds 0]
@@ -144,8 +162,8 @@ foreach iterm $sram_pins {
             [$buffer findITerm A] connect $feed
             $buffer swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
-            set gap [expr {abs([get_property [get_pins $name] arrival_max_rise] - $target)}]
-            if {$best eq "" || $gap < [lindex $best 0]} {
+            set gap [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
+            if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
                 set best [list $gap $feed $cell]
             }
         }
@@ -154,8 +172,8 @@ foreach iterm $sram_pins {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    puts [format "cts: %s through its own %s on %s, %.1f ps from the registers' mean" \
-        $name $cell [$feed getName] $gap]
+    puts [format "cts: %s through its own %s on %s, %+.1f ps from its target, of %d feeds" \
+        $name $cell [$feed getName] $gap [llength $feeds]]
 }
 estimate_parasitics -placement
 

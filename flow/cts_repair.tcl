@@ -3,7 +3,7 @@
 set flow_corners {slow fast}
 source [file dirname [info script]]/load.tcl
 
-read_db $results/7_cts.odb
+read_db $results/7_1_scan_order.odb
 source [file dirname [info script]]/kit_rules.tcl
 set_wire_estimates
 
@@ -20,7 +20,9 @@ report_timing_summary cts_repair_before
 # Repair
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+unset_dont_use $cts(hold_cells)
+repair_hold $cts(hold_margin) $cts(hold_buffer_percent)
+set_dont_use $cts(hold_cells)
 
 # Legalization
 detailed_placement

@@ -27,7 +27,7 @@ proc extract_corners {stage} {
 proc failing {} {
     global route
     return [expr {[sta::worst_slack_cmd max] < [sta::time_ui_sta $route(setup_margin)]
-                  || [sta::worst_slack_cmd min] < 0}]
+                  || [sta::worst_slack_cmd min] < [sta::time_ui_sta $route(hold_margin)]}]
 }
 
 # Cell places and masters, to find the nets whose pins a round changed
@@ -50,7 +50,9 @@ for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route(setup_margin)
-    repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    unset_dont_use $cts(hold_cells)
+    repair_hold $route(hold_margin) $cts(hold_buffer_percent)
+    set_dont_use $cts(hold_cells)
     detailed_placement
     set touched {}
     foreach inst [$block getInsts] {

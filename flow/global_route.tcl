@@ -30,7 +30,9 @@ report_timing_summary global_route_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+unset_dont_use $cts(hold_cells)
+repair_hold $route(hold_margin) $cts(hold_buffer_percent)
+set_dont_use $cts(hold_cells)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt

@@ -89,6 +89,10 @@ set_routing_layers -signal $rules(route_bottom)-$rules(route_top) \
 # has no command of its own for it.
 source [file join [file dirname [file normalize [info script]]] .. tools hooks net_layers.tcl]
 
+# Hold repair pads only the ends that miss its margin, by a hook kept with the tool
+# notes, since the option for it is the router's own.
+source [file join [file dirname [file normalize [info script]]] .. tools hooks hold_repair.tcl]
+
 proc keep_clock_layers {} {
     global rules
     set nets {trunk {} leaf {}}

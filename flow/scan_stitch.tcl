@@ -140,7 +140,7 @@ set chains [lmap members $chains {
 }]
 
 # Stitch
-set chain_file [open $results/$scan(chain_file) w]
+set chain_file [open $results/$scan(placed_chain_file) w]
 puts $chain_file "# chain element kind domain (element names as in the netlist, each scan flop shifts SI to QN inverted)"
 set lockups 0
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {

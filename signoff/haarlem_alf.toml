@@ -5,10 +5,14 @@ design = "design.json"
 # cfg_clk is core_clk divided by two at the source, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# A build other than make's own is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/haarlem_alf.v"
-def = "build/flow/final/haarlem_alf.def"
-gds = "build/flow/final/haarlem_alf.gds"
+synth = "$build/synth/haarlem_alf.v"
+def = "$build/final/haarlem_alf.def"
+gds = "$build/final/haarlem_alf.gds"
 
 [[mode]]
 name = "func"

@@ -16,8 +16,17 @@ set cts(max_skew) 80
 # register tree after it, each through a buffer of its own (see the tree stage).
 set cts(sram_clock) core_clk
 set cts(sram_clock_pin) clk
-set cts(sram_buffers) {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(sram_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(sram_feed_candidates) 3
+set cts(sram_feed_levels) 6
+set cts(sram_buffer_delay_min) 25
+set cts(sram_buffer_delay_max) 90
+
+# The SRAM inputs need 50 ps of hold at every corner and have over 300 ps of setup slack
+# at SS, so the SRAMs are clocked this much ahead of the registers' mean at SS. That
+# covers the worst unrepaired SRAM input hold at FF (-21 ps) with the repair margin, and
+# gives the read paths the same time.
+set cts(sram_clock_lead) 50
 
 # Insertion match
 # cfg_clk's registers may lag or lead core_clk's by this much at SS before its root
@@ -26,10 +35,11 @@ set cts(match_tolerance) 25
 set cts(delay_buffer) BUFx2_ASAP7_75t_L
 
 # Repair after the tree
-# The SRAM inputs need about 50 ps of hold at every corner, which the repair reads from
-# the SRAM views. The margin covers the difference between the flow's own timing and a
-# flat timing of the block in its parent. The scan hops between flops of unlike clock
-# branches take most of the hold buffers, about a third of the flop count.
+# The hold margin covers the flow's own timing against sign-off's, which read 2.2 ps
+# apart at FF on the same layout, with a few ps left for flat timing in the parent. The
+# kit's delay cells are barred with the other narrow cells and are freed for hold repair
+# alone.
 set cts(setup_margin) 5
-set cts(hold_margin) 10
-set cts(hold_buffer_percent) 30
+set cts(hold_margin) 5
+set cts(hold_buffer_percent) 10
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

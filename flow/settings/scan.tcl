@@ -12,7 +12,9 @@ set scan(output_pin) QN
 # Chains
 # Flops are ordered by clock domain, then along columns of the core that alternate up
 # and down, and cut into chains of equal length. A chain that passes from one domain to
-# the next gets a lockup latch on the clock of the flop before it.
+# the next gets a lockup latch on the clock of the flop before it. Once the clock trees
+# stand, the chains are stitched again in the order of the tree's leaves, with the same
+# lengths and rules, and the first order is kept apart as the placed one.
 set scan(chains) 24
 set scan(in_port) scan_in
 set scan(out_port) scan_out
@@ -21,6 +23,7 @@ set scan(column_width) 6.0
 set scan(lockup_cell) DLLx1_ASAP7_75t_L
 set scan(port_buffer) BUFx2_ASAP7_75t_L
 set scan(sync_first_stage) {*meta_stage*}
+set scan(placed_chain_file) scan_chains_placed.txt
 set scan(chain_file) scan_chains.txt
 
 # Scan enable tree
