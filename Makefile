@@ -81,8 +81,7 @@ eco: $(RESULTS)/11_eco.odb
 finish: $(RESULTS)/12_finish.odb
 gds: $(FINAL_GDS)
 final: finish gds
-views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc \
-	$(VIEWS)/$(DESIGN).v $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+views: $(VIEWS)/manifest.txt
 
 # The checks that CI runs on every landing
 ci: check_placement
@@ -182,16 +181,58 @@ $(FINAL_GDS): $(STAMPS)/gds.sum
 	@test -s $@
 
 # Hand-off views, one corner a session
-$(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/12_finish.odb $(FINAL)/$(DESIGN)_%.spef $(SDC_SOURCES) $(FLOW_COMMON) flow/views.tcl
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.odb .def .gds .v _physical.v .lef \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEWS_CHECK := $(BUILD)/views_check
+
+$(VIEWS)/$(DESIGN).odb: $(RESULTS)/12_finish.odb
+$(VIEWS)/$(DESIGN).def: $(FINAL_DEF)
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS)/$(DESIGN)_slow.spef: $(FINAL)/$(DESIGN)_slow.spef
+$(VIEWS)/$(DESIGN)_fast.spef: $(FINAL)/$(DESIGN)_fast.spef
+# The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
+$(VIEWS)/$(DESIGN)_typical.spef: $(FINAL)/$(DESIGN)_slow.spef
+$(addprefix $(VIEWS)/$(DESIGN),.odb .def .gds $(foreach corner,$(VIEW_CORNERS),_$(corner).spef)):
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,views_$(corner),$(RESULTS)/12_finish.odb \
+	$(VIEWS)/$(DESIGN)_$(corner).spef $(SDC_SOURCES) $(FLOW_COMMON) flow/views.tcl)))
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%.sum
 	@mkdir -p $(VIEWS) $(LOGS)
 	VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	@test -s $@
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_slow.lib
+
+$(eval $(call content_stamp,views_abstract,$(RESULTS)/12_finish.odb $(FLOW_COMMON) flow/views_abstract.tcl))
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v &: $(STAMPS)/views_abstract.sum
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(PNR_RUN) flow/views_abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+	@test -s $(VIEWS)/$(DESIGN).lef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call content_stamp,views_$(mode),$(RESULTS)/12_finish.odb \
+	$(FINAL)/$(DESIGN)_slow.spef $(SDC_SOURCES) $(FLOW_COMMON) flow/views_sdc.tcl)))
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views_%.sum
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW_MODE=$* $(PNR_RUN) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*.log
 	@test -s $@
-$(VIEWS)/$(DESIGN).v: $(FINAL)/$(DESIGN).v
-	cp $< $@
-$(VIEWS)/$(DESIGN)_%.spef: $(FINAL)/$(DESIGN)_%.spef
-	cp $< $@
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/views/manifest.py
+	$(PYTHON) scripts/views/manifest.py --out $@ $(VIEW_FILES)
+
+# Views against the block: timing models at SS and FF, and the abstract's pins
+.PHONY: views_check
+views_check: $(VIEWS)/manifest.txt
+	@mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	for corner in slow fast; do \
+		$(PYTHON) scripts/views/compare_timing.py --corner $$corner --views $(VIEWS) --work $(VIEWS_CHECK) \
+			|| status=1; \
+	done; \
+	$(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS)/$(DESIGN).def \
+		--report $(VIEWS_CHECK)/abstract.rpt || status=1; \
+	exit $$status
 
 # Picture
 $(eval $(call content_stamp,picture,$(PLACED_DEF) $(FLOW_COMMON) flow/picture.tcl))
@@ -215,11 +256,13 @@ FORCE:
 include scripts/ci.mk
 include scripts/signoff/own_checks.mk
 
-# Sign-off: the layout to GDS and the views, then the sign-off command and the own
-# checks; both always run, and either one failing fails the target.
+# Sign-off: the layout to GDS and the views, then the sign-off command, the own
+# checks and the views against the block; each always runs, and any one failing fails
+# the target.
 .PHONY: signoff
 signoff: final views
 	status=0; \
 	signoff run signoff/haarlem_alf.toml --out build/signoff/haarlem_alf || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory views_check || status=1; \
 	exit $$status

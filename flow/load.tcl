@@ -16,7 +16,7 @@ foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
 if {![info exists flow_corners]} {
     set flow_corners slow
 }
-set corner_libraries {slow SS fast FF}
+set corner_libraries {slow SS typical TT fast FF}
 if {[llength $flow_corners] > 1} {
     define_corners {*}$flow_corners
 }

@@ -46,6 +46,28 @@ def trunks_on_lower_layers(source, out):
     return out
 
 
+def bloated_abstract(source, out):
+    """The abstract with one obstruction over the die on each reserved layer, as the writer gives it."""
+    with open(source) as reader:
+        lines = reader.read().split("\n")
+    size = next(line.split() for line in lines if line.strip().startswith("SIZE "))
+    die = f"     RECT  0 0 {size[1]} {size[3]} ;"
+    written = []
+    skipping = False
+    for line in lines:
+        if line.strip().startswith("LAYER M6 DESIGNRULEWIDTH") or line.strip().startswith("LAYER M7 DESIGNRULEWIDTH"):
+            written += [f"    LAYER {line.split()[1]} ;", die]
+            skipping = True
+            continue
+        if skipping and line.strip().startswith("RECT"):
+            continue
+        skipping = False
+        written.append(line)
+    with open(out, "w") as writer:
+        writer.write("\n".join(written))
+    return out
+
+
 def slew_limit(out):
     """The constraints with a 20 ps slew limit on every clock path."""
     shutil.rmtree(out, ignore_errors=True)
@@ -78,6 +100,9 @@ def main():
         ("placed layout without a clock tree", "clock_trunks.py", lambda: [placed], "no buffer tree"),
         ("VDD strap on a reserved M7 track", "reserved_tracks.py",
          lambda: [plant("reserved_track", final_def, fault("reserved_track.def"))], "1 block shapes on reserved"),
+        ("abstract with M6 and M7 covered over the die", "abstract_tracks.py",
+         lambda: [bloated_abstract(os.path.join(os.path.dirname(os.path.dirname(final_def)), "views/haarlem_alf.lef"),
+                                   fault("abstract_bloated.lef")), final_def], "2 abstract shapes on reserved"),
         ("padded cell moved against its neighbour", "padding.py",
          lambda: [plant("padding", final_def, fault("padding.def"))], "1 padding violations"),
         ("floorplan with a tenth of its rows removed", "floorplan_utilization.py",
