@@ -189,3 +189,54 @@ Second review
        effect; any valid CTU with no picture open starts one.
      - ``boundaries`` (wrong lengths, a CTU after a picture ended) and
        ``reset_core`` (a packet cut by a core reset).
+
+Layout findings
+---------------
+
+These came from measuring the first complete layout (r05) and its abstract,
+not from a review of the plan. Each changed the plan, and the run record
+named in the last column gives the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - Chains stitched by location before the tree crossed between clock-gate
+       branches in 8,591 of 14,167 hops, and hold repair put about 9,600
+       buffers on them. The buffers sit on the flops' QN nets, so they also
+       switch with the functional data.
+     - serious
+     - The chains are stitched again after the tree in leaf order, with the
+       same lengths, lockup latches and end rule.
+     - ``r07`` (hold buffers by endpoint class before and after) and the scan
+       shift simulation through every chain on the final netlist.
+   * - 21
+     - The SRAMs were clocked at the registers' mean, so about 660 SRAM inputs
+       fell short of their 50 ps hold at FF and took about 1,200 buffers.
+     - moderate
+     - Each SRAM is clocked 40 to 100 ps ahead of the registers' mean at SS
+       (50 ps aimed at on placement estimates), through its own buffer. The
+       inputs keep over 200 ps of setup slack.
+     - ``r07`` and the own clock-tree check, which judges the SRAM lead apart
+       from the register skew.
+   * - 22
+     - Hold repair padded ends that already met its margin (over 1,300
+       buffers for 5 failing ends on global routes) and used only small
+       buffers, because the delay cells were barred.
+     - moderate
+     - Repair pads only the ends that miss a margin of 5 ps, set from the
+       flow's measured 2.2 ps optimism against the sign-off command, and may
+       use the delay cells.
+     - ``r07``.
+   * - 23
+     - The abstract covered every occupied layer, M6 and M7 included, with one
+       obstruction, so a chip router could not use the reserved tracks.
+     - serious
+     - The abstract's M6 and M7 obstructions leave every reserved track free.
+     - The own abstract check on the written LEF, and ``r09``.

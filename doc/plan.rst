@@ -434,7 +434,7 @@ edge       ports                                                   layers
 =========  ======================================================  ==========
 west       statistics in (259), pass-through in (513)              M4, M6
 east       decision out (66), pass-through out (513)               M4, M6
-north      AXI4-Lite (149), clocks, resets, scan_en, scan (48)     M5, M7
+north      AXI4-Lite (114), clocks, resets, scan_en, scan (48)     M5, M7
 =========  ======================================================  ==========
 
 M6 pins stand only between reserved tracks.
@@ -467,13 +467,15 @@ of 4 mW for a 256x256, 2.5 mW for a 256x128 and 1 mW for a 128x64.
 
 The core tree targets 80 ps of skew and 350 ps of insertion delay over the
 registers, and the SRAM clock pins join the register tree. Each SRAM is clocked
-50 ps (within 20 ps) ahead of the registers' mean arrival at SS, through a
-buffer of its own fed from higher up the tree. Its inputs need 50 ps of hold
-at every corner, and before any repair the worst of them missed hold by 21 ps
-at FF with the SRAMs on the mean, so the lead (about 30 ps at FF) lets them
-meet hold without delay cells. The cost is setup time at the SRAM inputs,
-which had over 300 ps to spare at SS, and the read paths gain the same time.
-The lead is not counted into the skew figure. The cfg_clk tree is built separately
+ahead of the registers' mean arrival, through a buffer of its own fed from
+higher up the tree. Its inputs need 50 ps of hold at every corner, and before
+any repair the worst of them missed hold by 21 ps at FF with the SRAMs on the
+mean. The tree stage aims at a lead of 50 ps at SS on placement estimates,
+and on the routed layout the lead must lie between 40 and 100 ps at SS. Below
+40 ps (about 24 ps at FF) the worst input falls under the 5 ps hold margin
+again, and above 100 ps the inputs' setup slack, over 300 ps at SS with no
+lead, would drop under 200 ps. The read paths gain the same time. The lead is
+not counted into the skew figure. The cfg_clk tree is built separately
 and its insertion delay is matched to core_clk's so that the paths between
 them hold. Clock gates (ICGx1, SE on ``scan_en``) gate every register group
 with an enable: lanes, costs, ingest, table and set registers, pass-through

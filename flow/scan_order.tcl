@@ -92,7 +92,7 @@ proc clock_branch {inst} {
 
 # Chain heads and tails
 # A chain starts on the net that the scan_in port's buffer drives, and ends on the input
-# of the first buffer towards scan_out.
+# of the first buffer of its own towards scan_out.
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
@@ -111,19 +111,66 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
     lappend heads $net
 
-    set tail [driver_of [[$block findBTerm "$scan(out_port)\[$chain\]"] getNet]]
-    while {$tail ne "" && [is_buffer [$tail getInst]]} {
-        set input [[$tail getInst] findITerm A]
-        set tail [driver_of [$input getNet]]
+    # Only buffers whose output serves the scan_out path alone are walked through, so
+    # that a buffer which also drives functional loads stays where it is.
+    set net [[$block findBTerm "$scan(out_port)\[$chain\]"] getNet]
+    set input ""
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] != 1} break
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
     }
-    if {$tail eq "" || ![info exists input]} {
-        flow_fail "$scan(out_port)\[$chain\] is not driven through a buffer from a chain"
+    if {$input eq ""} {
+        flow_fail "$scan(out_port)\[$chain\] is not driven through a buffer of its own"
         continue
     }
     lappend tails $input
-    unset input
 }
 flow_stop_on_failure scan_order
+
+# Drivers of every input pin, to show afterwards that only the scan wiring changed
+proc pin_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set source ""
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                set driver [driver_of $net]
+                if {$driver ne ""} {
+                    set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+                } elseif {[llength [$net getBTerms]] > 0} {
+                    set source "port [[lindex [$net getBTerms] 0] getName]"
+                }
+            }
+            dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+        }
+    }
+    return $drivers
+}
+set drivers_before [pin_drivers]
+
+# A buffer is on the scan path alone when its output reaches only a scan_out port,
+# through buffers of the same kind.
+proc scan_only {inst} {
+    global scan
+    if {![is_buffer $inst]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    set ports [$net getBTerms]
+    if {[llength $loads] + [llength $ports] != 1} {
+        return 0
+    }
+    if {[llength $ports] == 1} {
+        return [string match "$scan(out_port)*" [[lindex $ports 0] getName]]
+    }
+    return [scan_only [[lindex $loads 0] getInst]]
+}
 
 # Old chains off
 # Every scan input and chain tail is freed, the lockup latches go, and any buffer that
@@ -339,6 +386,24 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
 }
 close $chain_file
 puts "scan_order: $scan(chains) chains of [expr {$total / $scan(chains)}] to [expr {($total + $scan(chains) - 1) / $scan(chains)}] flops, $lockups lockup latches, $leaf_hops hops between leaves"
+
+# Functional connections
+# Apart from the scan inputs, the lockup latches and the buffers towards scan_out, every
+# input pin must keep its driver.
+set changed 0
+dict for {pin source} [pin_drivers] {
+    if {![dict exists $drivers_before $pin] || [dict get $drivers_before $pin] eq $source} continue
+    if {[string match "*/$scan(input_pin)" $pin]} continue
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {[[$inst getMaster] getName] eq $scan(lockup_cell)} continue
+    if {[string match */A $pin] && [scan_only [$block findInst [string range $pin 0 end-2]]]} continue
+    if {$changed < 10} {
+        flow_fail "$pin was driven by '[dict get $drivers_before $pin]' and is now driven by '$source'"
+    }
+    incr changed
+}
+puts "scan_order: $changed functional input pins changed their driver"
+flow_stop_on_failure scan_order
 
 # Legalization
 detailed_placement

@@ -23,9 +23,10 @@ set cts(sram_buffer_delay_min) 25
 set cts(sram_buffer_delay_max) 90
 
 # The SRAM inputs need 50 ps of hold at every corner and have over 300 ps of setup slack
-# at SS, so the SRAMs are clocked this much ahead of the registers' mean at SS. That
-# covers the worst unrepaired SRAM input hold at FF (-21 ps) with the repair margin, and
-# gives the read paths the same time.
+# at SS, so the tree aims the SRAM clocks this much ahead of the registers' mean at SS,
+# on placement estimates. That covers the worst unrepaired SRAM input hold at FF (-21 ps)
+# with the repair margin, and gives the read paths the same time. Routed, the lead comes
+# out 15 to 25 ps larger.
 set cts(sram_clock_lead) 50
 
 # Insertion match

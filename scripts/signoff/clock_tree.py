@@ -16,11 +16,11 @@ MAX_SKEW_PS = 80.0
 MAX_INSERTION_PS = 350.0
 
 # The SRAM clocks lead the registers' mean at SS by design (the specification's clock
-# section), so they are judged against that lead and not counted into the skew.
+# section), so they are judged against that band and not counted into the skew.
 SRAM_CELLS = "fakeram*"
-SRAM_LEAD_PS = 50.0
-SRAM_LEAD_TOLERANCE_PS = 20.0
-SRAM_LEAD_CORNER = "slow"
+SRAM_LEAD_MIN_PS = 40.0
+SRAM_LEAD_MAX_PS = 100.0
+SRAM_LEAD_CORNER = "SS"
 
 
 # Sinks are the clock pins of registers, latches and SRAMs. Clock gates are part of
@@ -81,6 +81,8 @@ def run():
     arguments = [os.path.abspath(path)] + (["--spef", spef] if spef else [])
     outputs = run_corners(CHECK, os.path.abspath(__file__), arguments)
 
+    if SRAM_LEAD_CORNER not in outputs:
+        fail(CHECK, f"cannot run: no {SRAM_LEAD_CORNER} corner to judge the SRAM lead at")
     missed = []
     figures = []
     for corner, lines in outputs.items():
@@ -90,13 +92,12 @@ def run():
         figures.append(f"{corner} skew {skew:.0f} ps insertion {insertion:.0f} ps SRAM lead {lead_low:.0f} to {lead_high:.0f} ps")
         if skew > MAX_SKEW_PS or insertion > MAX_INSERTION_PS:
             missed.append(corner)
-        if corner == SRAM_LEAD_CORNER and (lead_low < SRAM_LEAD_PS - SRAM_LEAD_TOLERANCE_PS
-                                           or lead_high > SRAM_LEAD_PS + SRAM_LEAD_TOLERANCE_PS):
+        if corner == SRAM_LEAD_CORNER and (lead_low < SRAM_LEAD_MIN_PS or lead_high > SRAM_LEAD_MAX_PS):
             missed.append(f"{corner} (SRAM lead)")
     source = "placement estimates" if estimate else "extracted parasitics"
     text = (f"{CLOCK} {', '.join(figures)} ({source}, derates off), "
             f"limits {MAX_SKEW_PS:.0f} ps and {MAX_INSERTION_PS:.0f} ps over the registers, "
-            f"SRAM lead {SRAM_LEAD_PS:.0f} +/- {SRAM_LEAD_TOLERANCE_PS:.0f} ps at {SRAM_LEAD_CORNER}")
+            f"SRAM lead {SRAM_LEAD_MIN_PS:.0f} to {SRAM_LEAD_MAX_PS:.0f} ps at {SRAM_LEAD_CORNER}")
     if missed:
         text += f", missed at {' '.join(missed)}"
     finish(CHECK, "FAIL" if missed else "PASS", text)
