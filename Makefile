@@ -234,12 +234,79 @@ views_check: $(VIEWS)/manifest.txt
 		--report $(VIEWS_CHECK)/abstract.rpt || status=1; \
 	exit $$status
 
+# Insertion delay of each clock tree at every corner, from the views
+CLOCK_LATENCY ?= $(BUILD)/clock_latency
+.PHONY: clock_latency
+clock_latency: $(VIEWS)/manifest.txt
+	@mkdir -p $(CLOCK_LATENCY)
+	@for corner in $(VIEW_CORNERS); do \
+		rm -f $(CLOCK_LATENCY)/$$corner.rpt; \
+		LATENCY_CORNER=$$corner LATENCY_VIEWS=$(abspath $(VIEWS)) LATENCY_REPORT=$(abspath $(CLOCK_LATENCY))/$$corner.rpt \
+			$(OPENROAD) scripts/views/clock_latency.tcl > $(CLOCK_LATENCY)/$$corner.log 2>&1 \
+			|| { tail -n 1 $(CLOCK_LATENCY)/$$corner.log; exit 1; }; \
+		cat $(CLOCK_LATENCY)/$$corner.rpt; \
+	done
+
 # Picture
 $(eval $(call content_stamp,picture,$(PLACED_DEF) $(FLOW_COMMON) flow/picture.tcl))
 $(PICTURE): $(STAMPS)/picture.sum
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(OPENROAD) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	@test -s $@
+
+# Pictures of the final layout, copied into runs/ for the README and the run records
+FINAL_PICTURE := $(BUILD)/$(DESIGN)_final.png
+CLOCK_PICTURE := $(BUILD)/$(DESIGN)_clock_trees.png
+CONGESTION_PICTURE := $(BUILD)/$(DESIGN)_congestion.png
+CONGESTION_REPORT := $(REPORTS)/global_route_congestion.rpt
+.PHONY: pictures path_excerpts
+pictures: $(foreach view,final clock_trees congestion,runs/$(DESIGN)_$(view).png)
+
+$(eval $(call content_stamp,picture_final,$(FINAL_DEF) flow/picture_layout.py))
+$(FINAL_PICTURE): $(STAMPS)/picture_final.sum
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/picture_layout.py --view layout --def $(FINAL_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
+		--out $@ 2>&1 | tee $(LOGS)/picture_final.log
+	@test -s $@
+
+# Highlights are drawn only by the GUI, which runs offscreen here.
+$(eval $(call content_stamp,picture_clocks,$(FINAL_DEF) $(FLOW_COMMON) $(wildcard flow/settings/*.tcl) flow/picture_clocks.tcl))
+$(CLOCK_PICTURE): $(STAMPS)/picture_clocks.sum
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+		$(OPENROAD) -gui flow/picture_clocks.tcl 2>&1 | tee $(LOGS)/picture_clocks.log
+	@test -s $@
+
+$(CONGESTION_REPORT): $(RESULTS)/9_global_route.odb
+	@test -s $@
+$(eval $(call content_stamp,picture_congestion,$(FINAL_DEF) $(CONGESTION_REPORT) flow/picture_layout.py))
+$(CONGESTION_PICTURE): $(STAMPS)/picture_congestion.sum
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/picture_layout.py --view congestion --congestion $(CONGESTION_REPORT) --def $(FINAL_DEF) \
+		$(addprefix --lef ,$(GDS_LEFS)) --out $@ 2>&1 | tee $(LOGS)/picture_congestion.log
+	@test -s $@
+
+runs/$(DESIGN)_final.png: $(FINAL_PICTURE)
+	cp $< $@
+runs/$(DESIGN)_clock_trees.png: $(CLOCK_PICTURE)
+	cp $< $@
+runs/$(DESIGN)_congestion.png: $(CONGESTION_PICTURE)
+	cp $< $@
+
+# Path excerpts for a run record, from a sign-off run's timing reports and the flow's own
+# SRAM read paths, which the sign-off reports leave out
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)
+SRAM_PATH_REPORT := $(REPORTS)/sram_read_paths.rpt
+$(eval $(call content_stamp,sram_read_paths,$(RESULTS)/12_finish.odb $(foreach corner,$(CORNERS),$(FINAL)/$(DESIGN)_$(corner).spef) \
+	$(SDC_SOURCES) $(FLOW_COMMON) $(wildcard flow/settings/*.tcl) scripts/sram_read_paths.tcl))
+$(SRAM_PATH_REPORT): $(STAMPS)/sram_read_paths.sum
+	@mkdir -p $(REPORTS) $(LOGS)
+	SRAM_PATH_REPORT=$(abspath $@) $(PNR_RUN) scripts/sram_read_paths.tcl 2>&1 | tee $(LOGS)/sram_read_paths.log
+	@test -s $@
+path_excerpts: $(SRAM_PATH_REPORT)
+	$(PYTHON) scripts/path_excerpts.py --signoff $(SIGNOFF_OUT) --run $(SIGNOFF_RUN) \
+		--sram-report $(SRAM_PATH_REPORT) --out $(BUILD)/path_excerpts.rst
 
 # Floorplan and scan targets on the placed design
 $(eval $(call content_stamp,check_placement,$(PLACED_DEF) scripts/check_placement.tcl $(wildcard flow/settings/*.tcl)))
@@ -248,6 +315,14 @@ $(REPORTS)/check_placement.rpt: $(STAMPS)/check_placement.sum
 	$(OPENROAD) scripts/check_placement.tcl 2>&1 | tee $(LOGS)/check_placement.log
 	@grep -h -e '^CHECK' $(LOGS)/check_placement.log > $@
 check_placement: $(REPORTS)/check_placement.rpt
+
+# Hold endpoints and hold buffers by class at FF, before repair and on the final layout
+.PHONY: hold_classes
+hold_classes: $(RESULTS)/7_1_scan_order.odb $(RESULTS)/12_finish.odb
+	HOLD_DATABASE=$(RESULTS)/7_1_scan_order.odb HOLD_REPORT=$(REPORTS)/hold_classes_unrepaired.txt \
+		$(PNR_RUN) scripts/hold_classes.tcl
+	HOLD_DATABASE=$(RESULTS)/12_finish.odb HOLD_SPEF=$(FINAL)/$(DESIGN)_fast.spef \
+		HOLD_REPORT=$(REPORTS)/hold_classes_final.txt $(PNR_RUN) scripts/hold_classes.tcl
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(PICTURE) $(FINAL) $(VIEWS)
