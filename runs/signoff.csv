@@ -1,15 +1,15 @@
 name,figure,value
 haarlem_alf,bench_ctu_cycles,9496
-haarlem_alf,cell_area_um2,9767.64
+haarlem_alf,cell_area_um2,8694.77
 haarlem_alf,core_area_um2,39424.3
 haarlem_alf,die_area_um2,41262.6
 haarlem_alf,excepted_endpoints,12
 haarlem_alf,exceptions,5
-haarlem_alf,hold_slack_ns,0.006549
+haarlem_alf,hold_slack_ns,0.004803
 haarlem_alf,max_delays_ns,9.079
 haarlem_alf,period_ns,0.943
-haarlem_alf,power_mw,73.5563
-haarlem_alf,setup_slack_ns,0.073591
+haarlem_alf,power_mw,72.7427
+haarlem_alf,setup_slack_ns,0.050769
 haarlem_alf,synth_cells,40350
 haarlem_alf,timed_endpoints,46697
-haarlem_alf,wire_length_um,628455
+haarlem_alf,wire_length_um,647773
