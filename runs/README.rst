@@ -19,10 +19,25 @@ r04    8637ad1    mutation check      n/a       n/a       n/a       n/a       n/
 r05    0d0cfc9    GDS and views       +75.5     0.0       +8.7      0 short   0      69,042 cells, 9,978 um2       ``r05_back_end.rst``
 r06    0d0cfc9    whole sign-off      +73.6     0.0       +6.5      n/a       0      9,768 um2 of cells, 41,263    ``signoff.csv``,
                                                                                      um2 die                       ``r06_signoff.rst``
+r07a   2953eb8    GDS; sign-off       +35.9     0.0       +4.5      0 short   0      55,770 cells, 8,895 um2,      ``r07_hold_repair.rst``
+                  equiv failed                                                       626 hold buffers
+                  (4 registers)
+r07    2bf8bf3    GDS and views       +49.7     0.0       +5.2      0 short   0      55,839 cells, 8,905 um2,      ``r07_hold_repair.rst``
+                                                                                     626 hold buffers
+r08    2bf8bf3    pictures and path   n/a       n/a       n/a       n/a       n/a    r07 layout                    ``r08_pictures_paths.rst``
+                  excerpts
+r09    2bf8bf3    views against the   n/a       n/a       n/a       n/a       n/a    models within 0.9 ps of the   ``r09_views.rst``
+                  block                                                              block, 1,522 pins equal
+r10    2bf8bf3    whole sign-off      +50.8     0.0       +4.8      n/a       0      8,695 um2 of cells, 41,263    ``signoff.csv``,
+                  (r07 layout)                                                       um2 die                       ``r07_hold_repair.rst``
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
-From r05 on, slack is after extraction: r05's is the flow's own figure at SS
-(setup) and FF (hold), r06's the sign-off command's worst over both modes at SS,
-TT and FF. DRC in r05 is the router's marker count. r01's slack is the synthesis
+From r05 on, slack is after extraction: r05's and r07's are the flow's own
+figures at SS (setup) and FF (hold), r06's and r10's the sign-off command's
+worst over both modes at SS, TT and FF. DRC in r05 is the router's marker count. r01's slack is the synthesis
 tool's own figure with ideal clocks and wire loads by
-fan-out. The placed picture of r03 is ``haarlem_alf_placed.png``.
+fan-out. The placed picture of r03 is ``haarlem_alf_placed.png``. The pictures
+of the r07 layout (``haarlem_alf_final.png``, ``haarlem_alf_clock_trees.png``
+and ``haarlem_alf_congestion.png``) are drawn by ``make pictures`` and described
+in ``r08_pictures_paths.rst``; they are generated files, committed with their
+scripts.

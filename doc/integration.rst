@@ -1,0 +1,309 @@
+Haarlem-ALF integration notes
+=============================
+
+``haarlem_alf`` is one flat block of about 56,000 cells (55,839 with taps in
+r07) and ten SRAMs on a die of 285.12 x 144.72 um, built for ASAP7 at
+1.06 GHz (SS, 0.63 V, 100 C). The chip places four copies, one for each encode
+pipeline, and these notes are for the team that integrates them. Behaviour at
+the ports is in the interface specification, and the design itself in the
+specification.
+
+Unless a figure names another run, it comes from the layout of run r07, its
+views (run r09) and the whole sign-off run on it (r10). The layout's inputs
+are those of commit 2bf8bf3, and the clean build of r11 rebuilt the same
+layout from a later commit.
+
+Views
+-----
+
+``make final views`` builds the layout to GDS and writes every view into
+``$(BUILD)/views`` (``build/flow/views`` by default). The tools that run each
+step are listed in ``tools/README.rst``.
+
+=============================  ==========================================================
+file                           contents and how it was made
+=============================  ==========================================================
+``haarlem_alf.odb``            routed database after fill, copied from the last stage
+``haarlem_alf.def``            routed DEF with pins, supply straps and the blockages on
+                               the reserved tracks, copied from the last stage
+``haarlem_alf.gds``            GDS merged from the DEF and the kit's cell layouts. The
+                               SRAMs stand as instances of their masters, which are left
+                               empty because the kit gives them as abstracts only.
+``haarlem_alf.v``              netlist without fill and taps (the layout has no decaps)
+``haarlem_alf_physical.v``     netlist with every cell and the supply connections
+``haarlem_alf_slow.spef``,     parasitics for SS, TT and FF. The kit has one set of
+``_typical.spef``,             extraction rules, so one extraction after fill serves
+``_fast.spef``                 every corner and the three files are the same.
+``haarlem_alf_slow.lib``,      timing models at SS, TT and FF. Each is written in a
+``_typical.lib``,              session with only its own corner's libraries loaded, with
+``_fast.lib``                  the extracted tree, from the func constraints without the
+                               ports' driving cells.
+``haarlem_alf.lef``            abstract (see `Reserved tracks`_)
+``haarlem_alf_func.sdc``,      func and shift constraints as the timer wrote them on the
+``haarlem_alf_shift.sdc``      final layout, without driving cells, library names made
+                               corner-neutral
+``manifest.txt``               size, SHA-256 and commit of every file above
+=============================  ==========================================================
+
+The SRAMs have a typical view only, and it serves every corner of the models.
+The budgets in the two SDC files count from a register clock pin inside the
+block, the one at the mean clock arrival, so they are written for the block's
+netlist in flat timing and not for the model. The database is in the router's
+own schema, which OpenROAD 26Q2 refuses as a newer revision, so other tools
+should read the DEF.
+
+The views are rebuilt and checked with these targets:
+
+======================  =====================================================================
+target                  what it does
+======================  =====================================================================
+``make final views``    layout to GDS, then every view and the manifest
+``make views_check``    each SS and FF model against the block's netlist, port by port, and
+                        every pin of the abstract against the DEF
+``make clock_latency``  insertion delay of each clock tree at SS, TT and FF, from the views
+                        (``scripts/views/clock_latency.tcl``, see `Clocks`_)
+``make signoff``        layout and views from a clean checkout, then the sign-off command,
+                        the own checks and ``views_check``
+======================  =====================================================================
+
+Pins
+----
+
+Signal pins stand on three edges of the die. Each group fills its span of the
+edge in the order of ``flow/settings/floorplan.tcl``, with bus bits ascending
+from south to north or from west to east. Pins take every second free track
+of their layers, and M6 pins stand only between reserved tracks. The spans are
+those of the pin centres in the r09 DEF, and the abstract gives every pin's
+exact place.
+
+=====  ======  ==================================================  ===================  ====
+edge   layers  ports, in order                                     span (um)            pins
+=====  ======  ==================================================  ===================  ====
+west   M4, M6  ``stat_valid``, ``stat_ready``, ``stat_last``,      y 2.27 to 85.98      259
+               ``stat_data[0:255]``
+west   M4, M6  ``pt_in_valid``, ``pt_in_data[0:511]``              y 88.33 to 142.48    513
+east   M4, M6  ``dec_valid``, ``dec_ready``, ``dec_data[0:63]``    y 2.75 to 85.50      66
+east   M4, M6  ``pt_out_valid``, ``pt_out_data[0:511]``            y 88.33 to 142.48    513
+north  M5, M7  see below                                           x 2.94 to 282.11     169
+=====  ======  ==================================================  ===================  ====
+
+The north edge runs, from west to east, ``scan_in[0:23]``, the AXI write
+address, data and response ports, ``cfg_clk``, ``cfg_rst_n``, ``core_clk``,
+``core_rst_n``, ``scan_en``, ``fab_clk`` and ``fab_rst_n`` (x 142.5 to
+152.5 um), the AXI read ports and ``scan_out[0:23]``. Buses that share a group
+are interleaved by bit (``axi_wdata[0]``, ``axi_wstrb[0]``, ``axi_wdata[1]``
+and so on).
+
+Pass-through bit n leaves the east edge at the same height and on the same
+layer as it enters the west edge. This holds for all 512 data bits and the
+valid bit in the r09 DEF, so copies placed in R0 side by side at one height
+can join ``pt_out_data`` of one to ``pt_in_data`` of the next with straight
+wires.
+
+=====  =====  ====  =====================================
+edge   layer  pins  pin shape, width x depth (um)
+=====  =====  ====  =====================================
+west   M4     492   0.024 x 0.084
+west   M6     280   0.032 x 0.070
+east   M4     369   0.024 x 0.084
+east   M6     210   0.032 x 0.070
+north  M5     107   0.024 x 0.084
+north  M7     62    0.032 x 0.070
+=====  =====  ====  =====================================
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps, 27 for VDD and 28 for VSS. Each is
+1.6 um wide and runs north to south over the core (y 2.15 to 142.57 um).
+Straps of one net are 10.24 um apart and the two nets alternate every
+5.12 um, with centre lines from VSS at x 3.22 um to VSS at x 279.70 um. M9
+holds nothing else, so the abstract has no obstruction on it. The top's grid
+must connect to every strap.
+
+The static IR drop of r10 was 2.08% on VDD and 1.94% on VSS at the typical
+corner, against 2.5% per rail. It was computed with the block fed at its own
+M9 pins, so the drop in the top's grid up to those pins is not in the figure,
+and the top's share of the 2.5% is left to the top. The SRAM power in it is the
+specification's estimate (see `Estimates`_).
+
+Reserved tracks
+---------------
+
+Every fourth M6 and M7 track is reserved for chip routing across the block
+(the specification's Manufacturability rules section). In the block's own
+coordinates M6 runs east to west on tracks at y = 0.016 + 0.064 n um, and M7
+north to south at x = 0.016 + 0.064 n um. The reserved tracks are those with
+n a multiple of four, 0.256 um apart, 566 on M6 and 1,114 on M7. The own check
+``reserved_tracks``, which ``make signoff`` runs, fails on any block shape on
+them.
+
+The abstract leaves these tracks open. Instead of one obstruction over the die
+it has, on M6 and M7, strips between the reserved tracks that keep 0.048 um
+free on each side of every reserved track's centre line (half the 0.032 um
+wire plus its spacing). The strips carry ``DESIGNRULEWIDTH 0.032``, because
+the spacing to a wide shape (0.072 um) would otherwise close the track again.
+M1 to M5 and M8 are covered whole.
+
+The top may route wires of minimum width (0.032 um) along the reserved tracks
+in the layer's own direction across the whole block. A wider wire does not
+fit, and a wire can't change layer over the block, because M5 and M8 are
+covered. If the top's M6 and M7 tracks have the kit's pitch and offset, as
+the block's do, a copy in R0 must have its origin on a multiple of 0.064 um. A
+mirrored copy puts its tracks at another offset from its origin (0.048 um
+instead of 0.016 um on M7 when mirrored east to west), so its origin must be
+shifted to match. No chip router has read the abstract yet (r09), so the
+strips have not been tried in routing.
+
+Clocks
+------
+
+The three clocks and their relation are in the specification's Clocks and
+resets section. ``cfg_clk`` must come from the same source as ``core_clk`` at
+half its rate, with rising edges aligned at the block's ports, because the
+paths between the two domains are timed as synchronous. ``fab_clk`` is
+asynchronous to both. The cfg_clk tree is matched to the core_clk tree inside
+the block, so the top only has to deliver the two edges aligned.
+
+For balancing at the top, the table gives the insertion delay of each tree
+from the clock port to the register clock pins (flops and the two lockup
+latches), measured on the r09 views with ``make clock_latency``. Each corner
+is timed with the kit's libraries of that corner, the views' DEF, SPEF and
+func constraints, clocks propagated and derates off. The clock ports have no
+driving cell, so the delay of the top's last buffer and the slew it gives are
+not included.
+
+======  =========  =========  =======  ========  =======
+corner  clock      registers  mean     earliest  latest
+                              (ps)     (ps)      (ps)
+======  =========  =========  =======  ========  =======
+SS      core_clk   13,045     248.9    216.7     267.9
+SS      cfg_clk    96         246.4    230.3     247.3
+SS      fab_clk    1,028      171.3    150.0     176.5
+TT      core_clk   13,045     184.6    160.6     199.1
+TT      cfg_clk    96         179.7    169.2     180.6
+TT      fab_clk    1,028      132.7    116.5     138.2
+FF      core_clk   13,045     149.0    129.0     161.2
+FF      cfg_clk    96         141.9    134.3     143.2
+FF      fab_clk    1,028      112.2    97.9      118.3
+======  =========  =========  =======  ========  =======
+
+The port budgets of the interface specification's Ports section count from
+the mean arrival of the port's clock at the block's registers. The top should
+therefore balance each copy so that this mean matches the clock arrival at the
+registers on the other end of the paths through its ports.
+
+The ten SRAM clock pins hang on core_clk through buffers of their own, and
+the tree aims them 50 ps ahead of the registers' mean at SS, which gives
+their inputs hold margin without delay cells. The range that the routed lead
+must keep is in the specification's Power and clock trees section. The lead
+stays inside the block and needs nothing from the top. On the r09 views the
+SRAM clock pins arrive at 169.5 to 183.1 ps at SS, a lead of 65.8 to 79.4 ps.
+At TT the lead is 45.4 to 60.2 ps and at FF 34.6 to 49.9 ps.
+
+Hold repair aims 5 ps past the 8 ps hold uncertainty at FF. What the block
+keeps beyond the uncertainty is the margin left for flat timing of the block
+in its parent.
+
+In the sign-off run r10 the worst hold slack at FF was +5.4 ps in func and
++4.8 ps in shift, beyond the 8 ps uncertainty. That is the margin left for
+flat timing of the block in its parent. A parent that times the block flat
+and sees more than about 5 ps of extra hold pessimism at the block's
+registers must repair hold in its own netlist.
+
+Resets
+------
+
+Each of ``core_rst_n``, ``cfg_rst_n`` and ``fab_rst_n`` is active low and
+asynchronous, and resets its own domain alone through a two-flop synchronizer
+in that domain. They may be asserted in any order, alone or together. A reset
+must last at least 16 core_clk cycles for ``core_rst_n`` and 8 cycles of its
+own clock for the other two. The specification's Clocks and resets section
+says what each reset clears. The wire from each reset pin to its synchronizer
+is bounded to one period of its clock and has no hold check. The timing
+models can't hold a bound that leaves the clock latency out, so they turn it
+into a setup arc with the capture latency counted in, which allows the top
+about that much more (229 ps for ``core_rst_n`` at SS in r09). The top should
+keep the block's own bound from the SDC view on those wires.
+
+While its logic is in reset, a port's valid and ready outputs are held low.
+The windows in clock edges, the beats and words that may be lost, and how the
+AXI slave behaves during a core reset alone are in the interface
+specification's Resets section. After a core reset the configuration must be
+written again, while the SRAM contents are kept.
+
+================  ============================================================
+output            during its domain's reset
+================  ============================================================
+``stat_ready``    low, and a partial packet is dropped
+``dec_valid``     low, and buffered records are lost
+``pt_out_valid``  low, and words in the two stages are dropped
+AXI ready         low in a cfg reset. In a core reset alone no handshake
+                  completes.
+AXI valid         low in a cfg reset. In a core reset alone a response already
+                  presented stays until it is taken.
+================  ============================================================
+
+Scan
+----
+
+Every register is a scan flop on one of 24 chains, stitched after the clock
+trees in the order of the tree (the specification's Scan section). Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. A scan flop shifts SI to QN
+inverted, so a bit is inverted at every flop it passes. The chains, from
+``results/scan_chains.txt`` of r07:
+
+=========  ===========================================================  ========
+chains     clock domains in shift order                                 flops
+=========  ===========================================================  ========
+0 to 6     core_clk                                                     591 each
+7 to 21    core_clk                                                     590 each
+22         core_clk (57), lockup latch, cfg_clk (95), lockup latch,     590
+           fab_clk (438)
+23         fab_clk                                                      590
+=========  ===========================================================  ========
+
+That makes 14,167 flops and two lockup latches (DLLx1, ``scan_lockup_0`` on
+core_clk and ``scan_lockup_1`` on cfg_clk, each clocked like the flop before
+it). A full load takes 591 shift cycles.
+
+In shift mode the tester drives all three clock ports at 5.0 ns (200 MHz)
+from one source, and the three clocks are timed together across the lockup
+latches. The top's path to a ``scan_in`` pin and from a ``scan_out`` pin may
+each take a fifth of the period (1.0 ns), counted from the mean arrival of the
+clock of the flop behind the pin. ``scan_in[23]``, ``scan_out[22]`` and
+``scan_out[23]`` are on fab_clk, and the other scan pins on core_clk.
+
+``scan_en`` is held by case analysis in both hand-off modes (0 in func, 1 in
+shift), so no path from it is timed at sign-off. It drives a buffer tree to
+the SE pin of every scan flop and every clock gate. The top should switch it
+only while the clocks are stopped.
+
+Pass-through
+------------
+
+The 512-bit pass-through and its valid bit take exactly two fab_clk stages of
+513 flops each, with no back-pressure (the interface specification's
+Pass-through section). The first stage is fenced within 15 um of the west edge
+and the second within 15 um of the east edge. Each port path is therefore
+short, and the crossing of the block has a whole fab_clk cycle.
+
+Estimates
+---------
+
+The kit's SRAMs have typical views only. Their timing arcs carry 10% derate
+instead of 5% to stand in for SS and FF, and the SS and FF models and the
+sign-off timing use the typical view. Setup and hold at the SRAM pins are
+therefore estimates. So are the power (72.7 mW on the workload at TT in r10)
+and the static IR drop, which take the SRAM power from the specification.
+
+Rule checks
+-----------
+
+The DRC and LVS figures are from the sign-off run r10 on the layout of r07.
+The DRC deck ran on 87 of the die's 435 windows and found nothing in the
+rules it judges. It left 35,389 markers in 13 rules that the kit's stock
+blocks also break, and these were not judged. ASAP7 has no LVS
+deck, so LVS traced the metal to the cells' pins without extracting devices.
+The kit has no antenna rules, so no antenna check was made. The router ended
+r07 with no rule marker after detailed routing and after the ECO round.
