@@ -93,7 +93,7 @@ r = 64 x 1000 - 256 x 500 = -64,000 and the product is -4,096,000, which is
 -250 x 16384, the true change of -250 scaled. A negative cost means the filter
 helps.
 
-Widths: |R_ij C_j| < 2^19 x 2^7 = 2^26, so 13 products and the cross term
+Widths: ``|R_ij C_j|`` < 2^19 x 2^7 = 2^26, so 13 products and the cross term
 (2^27) stay below 2^30 and fit the 32-bit row sum. The outer product is below
 2^7 x 2^31 = 2^38 and, shifted by at most 15, below 2^53. A luma cost adds
 25 x 13 = 325 such terms, which stays below 2^62, so the 64-bit cost cannot

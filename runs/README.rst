@@ -30,6 +30,10 @@ r09    2bf8bf3    views against the   n/a       n/a       n/a       n/a       n/
                   block                                                              block, 1,522 pins equal
 r10    2bf8bf3    whole sign-off      +50.8     0.0       +4.8      n/a       0      8,695 um2 of cells, 41,263    ``signoff.csv``,
                   (r07 layout)                                                       um2 die                       ``r07_hold_repair.rst``
+r11    d57eb21    make signoff on a   +50.8     0.0       +4.8      0 short   0      layout identical to r07,      ``r11_clean_signoff.rst``
+                  clean checkout                                                     own checks 10 of 10, 3,228 s
+r12    d57eb21    release run on the  +50.8     0.0       +4.8      n/a       0      SIGNOFF PASS, nothing         ``r11_clean_signoff.rst``
+                  r11 build                                                          pending
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 From r05 on, slack is after extraction: r05's and r07's are the flow's own
