@@ -330,6 +330,7 @@ clean:
 FORCE:
 include scripts/ci.mk
 include scripts/signoff/own_checks.mk
+include eco/eco.mk
 
 # Sign-off: the layout to GDS and the views, then the sign-off command, the own
 # checks and the views against the block; each always runs, and any one failing fails

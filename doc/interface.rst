@@ -9,9 +9,9 @@ commits and the set ring, are in the specification's sections of those names.
 Ports
 -----
 
-==========================  =====  ========  =====  ==========================================
+==========================  ====== ========  =====  ==========================================
 port                        dir    clock     edge   use
-==========================  =====  ========  =====  ==========================================
+==========================  ====== ========  =====  ==========================================
 stat_valid                  in     core_clk  west   statistics beat valid
 stat_ready                  out    core_clk  west   statistics beat accepted
 stat_data[255:0]            in     core_clk  west   header or data beat
@@ -44,7 +44,7 @@ fab_rst_n                   in     async     north  fabric reset, active low
 scan_en                     in               north  scan shift enable, 0 in functional mode
 scan_in[23:0]               in               north  scan chain inputs
 scan_out[23:0]              out              north  scan chain outputs (low in the RTL)
-==========================  =====  ========  =====  ==========================================
+==========================  ====== ========  =====  ==========================================
 
 Every input is timed as driven by a BUFx2_ASAP7_75t_L and every output loaded
 with 5 fF. Each interface shares its budget between its inputs and outputs,
@@ -69,6 +69,18 @@ A record transfers at a rising core_clk edge where ``dec_valid`` and
 ``dec_ready`` are both high. ``dec_data`` is stable while ``dec_valid`` is
 high and ``dec_ready`` low. ``dec_ready`` may stay low for any time: the
 engine buffers two records and then stops before the next CTU.
+
+The record format is in the specification's Decision record section. Its bits
+63 to 48 differ by release:
+
+=========  ====================================================================
+release    ``dec_data[63:48]``
+=========  ====================================================================
+1.0        zero
+1.1        luma cost gain, in rate-term steps, rounded half up, saturated at
+           65535 (specification, Luma cost gain)
+=========  ====================================================================
+
 
 Pass-through
 ------------
@@ -219,7 +231,7 @@ window          SRAM row                             address of row word w
 FIXED           fixed filter f, coefficients 0 to 7  0x1000 + 16f + 4w (row 2f, w = 0, 1)
                 in bytes 0 to 7; coefficients 8 to   0x1000 + 16f + 8 + 4w (row 2f+1)
                 12 in bytes 0 to 4 of the next row
-CLASS_MAP       filter number (0 to 63) of fixed    row 4s + c/8 at 0x2000 + 8 row + 4w,
+CLASS_MAP       filter number (0 to 63) of fixed     row 4s + c/8 at 0x2000 + 8 row + 4w,
                 set s, class c in byte c % 8         byte c % 8 of the row
 LUMA_SETS       slot q, class c, coefficient j in    row 32q + c at 0x4000 + 16 row + 4w
                 byte j (0 to 12)

@@ -166,7 +166,8 @@ bits          contents
 [45:43]       Cr candidate (0 when off)
 [46]          this CTU started a picture
 [47]          this CTU ended a picture
-[63:48]       zero
+[63:48]       luma cost gain, unsigned (release 1.1, see Luma cost gain);
+              zero in release 1.0
 ============  ================================================================
 
 Records leave in CTU order.
@@ -194,6 +195,44 @@ than 8 core cycles after the last Cr cost update the record enters the output
 buffer and the previous-choice state is updated, whether or not ``dec_ready``
 is high. The sequencer does not start a CTU whose record could not be
 buffered, so the buffer never overflows.
+
+Luma cost gain
+~~~~~~~~~~~~~~
+
+From release 1.1 the record carries how much cheaper the chosen luma choice is
+than luma off, so that firmware can sum it over a slice and decide the
+slice-level enable. G is the difference of the two totals that the luma
+decision compared, each with its own relation:
+
+.. code-block:: text
+
+   G    = (RATE[0][0][rel_off] << 16) - (cost_k + (RATE[0][kind(k)][rel_k] << 16))
+   gain = min(65535, floor((G + 32768) / 65536))
+
+where k is the chosen luma candidate, ``rel_off`` is 0 when the previous luma
+choice was off and ``rel_k`` is 0 when it was candidate k. When luma is off,
+G is zero and so is the gain. A candidate wins only with a strictly lower
+total, so G is at least 1 when luma is on. Costs stay below 2^62 in magnitude
+(Distortion), so neither total wraps and G is below 2^63, computed exactly.
+
+The gain is an unsigned 16-bit number of rate-term steps of 2^16 cost units,
+the weight that the rate terms have in the compare. It is rounded to the
+nearest step with halves rounded up. It reaches 65535 at G = 4,294,868,992
+(65534.5 steps) and stays there for every larger G.
+
+For example, with the previous luma choice off, ``RATE[0][0][0]`` = 100 and
+a chosen fixed candidate of cost -4,096,000 with ``RATE[0][1][1]`` = 30, the
+totals are 6,553,600 for off and -2,129,920 for the candidate. G is
+8,683,520, exactly 132.5 steps, so the gain is 133. A candidate that beats off
+by less than half a step (G below 32,768) gives a gain of 0 with luma on.
+
+The gain belongs to its record. It is taken when the luma minimum is complete
+and travels with the record through the output buffer. A core reset clears it
+with the rest of the decision (Clocks and resets), so a record whose luma
+minimum was complete but which was not yet buffered is lost with its gain.
+Release 1.0 records carry zero in these bits. Nothing else in the record, its
+order, timing or throughput, and no register, changed between the releases,
+so the ID register does not tell them apart.
 
 Pictures, commits and the set ring
 ----------------------------------
