@@ -221,12 +221,12 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views_%.sum
 $(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/views/manifest.py
 	$(PYTHON) scripts/views/manifest.py --out $@ $(VIEW_FILES)
 
-# Views against the block: timing models at SS and FF, and the abstract's pins
+# Views against the block: timing models at SS, TT and FF, and the abstract's pins
 .PHONY: views_check
 views_check: $(VIEWS)/manifest.txt
 	@mkdir -p $(VIEWS_CHECK)
 	status=0; \
-	for corner in slow fast; do \
+	for corner in $(VIEW_CORNERS); do \
 		$(PYTHON) scripts/views/compare_timing.py --corner $$corner --views $(VIEWS) --work $(VIEWS_CHECK) \
 			|| status=1; \
 	done; \
@@ -245,6 +245,21 @@ clock_latency: $(VIEWS)/manifest.txt
 			$(OPENROAD) scripts/views/clock_latency.tcl > $(CLOCK_LATENCY)/$$corner.log 2>&1 \
 			|| { tail -n 1 $(CLOCK_LATENCY)/$$corner.log; exit 1; }; \
 		cat $(CLOCK_LATENCY)/$$corner.rpt; \
+	done
+
+# Arrival and slew of scan_en at the SE pins of the scan flops and clock gates at SS and FF,
+# from the views, with scan_en free of its case analysis
+SCAN_ENABLE_TIMING ?= $(BUILD)/scan_enable_timing
+.PHONY: scan_enable_timing
+scan_enable_timing: $(VIEWS)/manifest.txt
+	@mkdir -p $(SCAN_ENABLE_TIMING)
+	@for corner in slow fast; do \
+		rm -f $(SCAN_ENABLE_TIMING)/$$corner.rpt; \
+		SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_VIEWS=$(abspath $(VIEWS)) \
+			SCAN_ENABLE_REPORT=$(abspath $(SCAN_ENABLE_TIMING))/$$corner.rpt \
+			$(OPENROAD) scripts/views/scan_enable_timing.tcl > $(SCAN_ENABLE_TIMING)/$$corner.log 2>&1 \
+			|| { tail -n 1 $(SCAN_ENABLE_TIMING)/$$corner.log; exit 1; }; \
+		cat $(SCAN_ENABLE_TIMING)/$$corner.rpt; \
 	done
 
 # Picture

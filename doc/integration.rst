@@ -58,13 +58,22 @@ The views are rebuilt and checked with these targets:
 target                  what it does
 ======================  =====================================================================
 ``make final views``    layout to GDS, then every view and the manifest
-``make views_check``    each SS and FF model against the block's netlist, port by port, and
-                        every pin of the abstract against the DEF
+``make views_check``    each SS, TT and FF model against the block's netlist, port by port,
+                        and every pin of the abstract against the DEF
 ``make clock_latency``  insertion delay of each clock tree at SS, TT and FF, from the views
                         (``scripts/views/clock_latency.tcl``, see `Clocks`_)
+``make``                arrival and slew of ``scan_en`` at the scan flops and clock gates at
+``scan_enable_timing``  SS and FF, from the views (``scripts/views/scan_enable_timing.tcl``,
+                        see `Scan`_)
 ``make signoff``        layout and views from a clean checkout, then the sign-off command,
                         the own checks and ``views_check``
 ======================  =====================================================================
+
+The views check compared the SS and FF models up to r12. In r13 it compared
+the TT model too, on the r09 views: every port within 0.6 ps of the block
+(worst +0.41 ps in setup, +0.58 ps in clock-to-output), with only the three
+reset bounds differing, as at SS and FF. At TT the model allows 169.6 ps more
+on ``core_rst_n`` (see `Resets`_).
 
 Pins
 ----
@@ -276,8 +285,30 @@ clock of the flop behind the pin. ``scan_in[23]``, ``scan_out[22]`` and
 
 ``scan_en`` is held by case analysis in both hand-off modes (0 in func, 1 in
 shift), so no path from it is timed at sign-off. It drives a buffer tree to
-the SE pin of every scan flop and every clock gate. The top should switch it
-only while the clocks are stopped.
+the SE pin of every scan flop and every clock gate. ``make
+scan_enable_timing`` times that tree on the views without the case analysis,
+with ``scan_en`` driven by a BUFx2_ASAP7_75t_L like the other inputs and its
+edge at the port at 0 ps, the views' derates in. On the r09 views (run r13),
+the latest arrival and worst slew over both edges were:
+
+======  ============  ======  ========  ========  ==========
+corner  pins          count   earliest  latest    worst slew
+                              (ps)      (ps)      (ps)
+======  ============  ======  ========  ========  ==========
+SS      scan flop SE  14,167  118.7     268.4     111.0
+SS      clock gate    191     124.8     256.2     107.1
+FF      scan flop SE  14,167  77.5      172.6     68.6
+FF      clock gate    191     79.5      159.8     63.2
+======  ============  ======  ========  ========  ==========
+
+Against the 5.0 ns shift period, the latest arrival is 5.4% of a cycle at SS
+and 3.5% at FF. The figures count from the port. They leave out the top's or
+the tester's wire before the port and the setup time of the SE pins, and they
+count no clock insertion delay. A tester that plans the switch from shift to
+capture should therefore allow 268.4 ps at SS from the port, plus its own
+delay and the pins' setup time. The top should still switch ``scan_en`` only
+while the clocks are stopped, because these figures come from the shift
+constraints and no path from ``scan_en`` is signed off.
 
 Pass-through
 ------------

@@ -16,13 +16,13 @@ r02    e00b944    detailed placement  -40.0     -323.1    not run   not run   no
 r03    1118565    detailed placement  +20.1     0.0       not run   not run   not    52,649 instances, core        ``r02_first_placement.rst``
                                                                               run    280.8 x 140.4 um, util 0.563
 r04    8637ad1    mutation check      n/a       n/a       n/a       n/a       n/a    21 of 30 caught (bar 26)      ``r04_mutation_harness.rst``
-r05    0d0cfc9    GDS and views       +75.5     0.0       +8.7      0 short   0      69,042 cells, 9,978 um2       ``r05_back_end.rst``
+r05    0d0cfc9    GDS and views       +75.5     0.0       +8.7      385       0      69,042 cells, 9,978 um2       ``r05_back_end.rst``
 r06    0d0cfc9    whole sign-off      +73.6     0.0       +6.5      n/a       0      9,768 um2 of cells, 41,263    ``signoff.csv``,
                                                                                      um2 die                       ``r06_signoff.rst``
-r07a   2953eb8    GDS; sign-off       +35.9     0.0       +4.5      0 short   0      55,770 cells, 8,895 um2,      ``r07_hold_repair.rst``
+r07a   2953eb8    GDS; sign-off       +35.9     0.0       +4.5      764 log   0      55,770 cells, 8,895 um2,      ``r07_hold_repair.rst``
                   equiv failed                                                       626 hold buffers
                   (4 registers)
-r07    2bf8bf3    GDS and views       +49.7     0.0       +5.2      0 short   0      55,839 cells, 8,905 um2,      ``r07_hold_repair.rst``
+r07    2bf8bf3    GDS and views       +49.7     0.0       +5.2      624       0      55,839 cells, 8,905 um2,      ``r07_hold_repair.rst``
                                                                                      626 hold buffers
 r08    2bf8bf3    pictures and path   n/a       n/a       n/a       n/a       n/a    r07 layout                    ``r08_pictures_paths.rst``
                   excerpts
@@ -30,11 +30,22 @@ r09    2bf8bf3    views against the   n/a       n/a       n/a       n/a       n/
                   block                                                              block, 1,522 pins equal
 r10    2bf8bf3    whole sign-off      +50.8     0.0       +4.8      n/a       0      8,695 um2 of cells, 41,263    ``signoff.csv``,
                   (r07 layout)                                                       um2 die                       ``r07_hold_repair.rst``
-r11    d57eb21    make signoff on a   +50.8     0.0       +4.8      0 short   0      layout identical to r07,      ``r11_clean_signoff.rst``
+r11    d57eb21    make signoff on a   +50.8     0.0       +4.8      624       0      layout identical to r07,      ``r11_clean_signoff.rst``
                   clean checkout                                                     own checks 10 of 10, 3,228 s
 r12    d57eb21    release run on the  +50.8     0.0       +4.8      n/a       0      SIGNOFF PASS, nothing         ``r11_clean_signoff.rst``
                   r11 build                                                          pending
+r13    2bf8bf3    findings on the     n/a       n/a       n/a       n/a       n/a    r07 layout read, nothing      ``r13_base_findings.rst``
+                  r07 layout                                                         changed
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
+
+The overflow column gives the gcell edges over the router's adjusted capacity
+after global routing, summed over the layers, from the flow's congestion report of
+the run's build (r13). Up to r12 it read "0 short", the router's count of edges
+that needed more tracks than they had. That count was zero at the end of global
+routing in the logs of r05, r07a, r07 and r11, and it is not an overflow. r05's report is in its build; r07 and r11 wrote the same report (624
+edges, 540 of them over by one track, 73 by two and 11 by three). r07a's report was
+overwritten when r07 was built in the same folder, so its 764 is the flow's own
+count in that build's log, with no breakdown. r01 to r04 did not route.
 
 From r05 on, slack is after extraction: r05's and r07's are the flow's own
 figures at SS (setup) and FF (hold), r06's and r10's the sign-off command's
