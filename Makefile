@@ -347,13 +347,24 @@ include scripts/ci.mk
 include scripts/signoff/own_checks.mk
 include eco/eco.mk
 
-# Sign-off: the layout to GDS and the views, then the sign-off command, the own
-# checks and the views against the block; each always runs, and any one failing fails
+# Sign-off: release 1.0's layout and the release 1.1 ECO on it, each to GDS and views,
+# then the sign-off command on both configurations side by side, the own checks and the
+# views against the block on both layouts; each always runs, and any one failing fails
 # the target.
+SIGNOFF_LOGS := build/signoff_logs
 .PHONY: signoff
-signoff: final views
+signoff: final views eco_final eco_views
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/haarlem_alf.toml --out build/signoff/haarlem_alf || status=1; \
+	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf \
+		> $(SIGNOFF_LOGS)/haarlem_alf.log 2>&1 & base=$$!; \
+	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
+		--out build/signoff/haarlem_alf-eco > $(SIGNOFF_LOGS)/haarlem_alf-eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/haarlem_alf.log $(SIGNOFF_LOGS)/haarlem_alf-eco.log; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \
+	$(MAKE) --no-print-directory eco_views_check || status=1; \
 	exit $$status

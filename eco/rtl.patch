@@ -1,5 +1,5 @@
 --- a/rtl/alf_decision.sv	2026-12-25 13:07:21.385642627 +0000
-+++ b/rtl/alf_decision.sv	2026-12-25 13:08:04.134825147 +0000
++++ b/rtl/alf_decision.sv	2026-12-25 13:31:10.141912780 +0000
 @@ -5,7 +5,8 @@
  // minimum that starts at the cost of off, one 64-bit compare per cycle. The Cr
  // winner completes the record, which enters the two-entry output buffer four
@@ -10,7 +10,7 @@
  
  module alf_decision (
    input  logic         core_clk,
-@@ -336,6 +337,35 @@
+@@ -336,6 +337,41 @@
      end
    end
  
@@ -35,18 +35,24 @@
 +  end
 +
 +  // Luma gain over off. The minimum never exceeds the cost of off, so the difference
-+  // is never negative, and it is zero when luma is off. Only bits 31:15 and a flag for
-+  // the bits above are kept; rounding and saturation follow the register.
-+  logic [64:0] luma_gain;
++  // is never negative, and it is zero when luma is off. Only its bits 31:15 and a flag
++  // for the bits above are kept; rounding and saturation follow the register. The flag
++  // comes from comparing the minimum with the cost of off less 2^32, because a compare
++  // is much shallower than a 65-bit difference.
++  logic [31:0] luma_gain_low;
++  logic [32:0] luma_limit_rate;
++  logic [63:0] luma_limit;
 +  logic        luma_gain_over;
 +
-+  assign luma_gain      = {17'h00000, luma_off_rate, 16'h0000} - {running_min[63], running_min};
-+  assign luma_gain_over = |luma_gain[64:32];
++  assign luma_gain_low   = {luma_off_rate[15:0], 16'h0000} - running_min[31:0];
++  assign luma_limit_rate = {1'b0, luma_off_rate} - 33'h0_0001_0000;
++  assign luma_limit      = {{15{luma_limit_rate[32]}}, luma_limit_rate, 16'h0000};
++  assign luma_gain_over  = $signed(running_min) <= $signed(luma_limit);
 +
    logic       s4_last;
    logic [1:0] s4_component;
  
-@@ -352,6 +382,8 @@
+@@ -352,6 +388,8 @@
    // Component results
    logic       result_on        [2];
    logic [4:0] result_candidate [2];
@@ -55,7 +61,7 @@
  
    for (genvar m = 0; m < 2; m++) begin : g_result
      logic result_clk;
-@@ -379,10 +411,35 @@
+@@ -379,10 +417,35 @@
  
      assign result_on[m]        = on_q;
      assign result_candidate[m] = candidate_q;
@@ -69,7 +75,7 @@
 +          gain_q <= '0;
 +          over_q <= 1'b0;
 +        end else begin
-+          gain_q <= luma_gain[31:15];
++          gain_q <= luma_gain_low[31:15];
 +          over_q <= luma_gain_over;
 +        end
 +      end
@@ -92,7 +98,7 @@
  
    assign record_push  = s4_last & (s4_component == CR);
    assign record_ended = record_push & tag_ended[tag_read];
-@@ -397,6 +454,7 @@
+@@ -397,6 +460,7 @@
    assign record[45:43] = running_candidate[2:0];
    assign record[46]    = tag_started[tag_read];
    assign record[47]    = tag_ended[tag_read];
@@ -100,7 +106,7 @@
  
    // Previous choice
    logic previous_clk;
-@@ -428,8 +486,8 @@
+@@ -428,8 +492,8 @@
    // Output buffer, the head always in a register
    logic        out_valid;
    logic        spare_valid;
@@ -111,7 +117,7 @@
    logic        take;
    logic        load_out;
    logic        load_spare;
-@@ -483,7 +541,7 @@
+@@ -483,7 +547,7 @@
    end
  
    assign dec_valid = out_valid;

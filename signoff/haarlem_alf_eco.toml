@@ -17,6 +17,59 @@ synth = "$eco_build/synth/haarlem_alf.v"
 def = "$eco_build/final/haarlem_alf.def"
 gds = "$eco_build/final/haarlem_alf.gds"
 
+# The release 1.0 routed database is the start. The ECO reroutes nets on every signal
+# layer and refills the rows, so base_layers is not kept.
+[frozen]
+start = "$build/final/haarlem_alf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # registers of the gain, its clock gate and the record's new bits
+  "u_decision.luma_off_rate*",
+  "u_decision.u_luma_off_gate.u_icg",
+  "u_decision.g_result[0].g_gain.*",
+  "u_decision.out_record[48]*", "u_decision.out_record[49]*", "u_decision.out_record[50]*", "u_decision.out_record[51]*",
+  "u_decision.out_record[52]*", "u_decision.out_record[53]*", "u_decision.out_record[54]*", "u_decision.out_record[55]*",
+  "u_decision.out_record[56]*", "u_decision.out_record[57]*", "u_decision.out_record[58]*", "u_decision.out_record[59]*",
+  "u_decision.out_record[60]*", "u_decision.out_record[61]*", "u_decision.out_record[62]*", "u_decision.out_record[63]*",
+  "u_decision.spare_record[48]*", "u_decision.spare_record[49]*", "u_decision.spare_record[50]*", "u_decision.spare_record[51]*",
+  "u_decision.spare_record[52]*", "u_decision.spare_record[53]*", "u_decision.spare_record[54]*", "u_decision.spare_record[55]*",
+  "u_decision.spare_record[56]*", "u_decision.spare_record[57]*", "u_decision.spare_record[58]*", "u_decision.spare_record[59]*",
+  "u_decision.spare_record[60]*", "u_decision.spare_record[61]*", "u_decision.spare_record[62]*", "u_decision.spare_record[63]*",
+  # the gate's clock buffer and the lockup latch at the head of chain 23
+  "clkbuf_eco_*",
+  "scan_lockup_2",
+  # the logic cones of those registers and their repair buffers
+  "eco1_*",
+  # tie cells that drove bits 63 to 48 of the record in release 1.0
+  "_68181__6834", "_68189__6833",
+]
+reason = "cells that the luma cost gain adds (its registers, clock gate and buffer, one lockup latch, the logic cones) and the two tie cells that it removes"
+
+# ECO targets, set before the run: the cones are 568 cells, with a clock buffer, a
+# lockup latch and up to 80 repair buffers; no cell of release 1.0 moves; the touched
+# nets are those of the new cells and the old nets that gained a pin (about 950)
+[[goal]]
+figure = "cells_added"
+max = 660
+
+[[goal]]
+figure = "cells_removed"
+max = 2
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
+# The throughput of release 1.0 is kept
+[[goal]]
+figure = "bench_ctu_cycles"
+min = 9496
+max = 9496
+
 
 [[mode]]
 name = "func"

@@ -1,0 +1,153 @@
+# Repair rounds on the ECO layout, on extracted parasitics
+
+set flow_corners {slow fast}
+source [file dirname [info script]]/../flow/load.tcl
+
+read_db $results/10_detail_route.odb
+source [file dirname [info script]]/../flow/kit_rules.tcl
+set_wire_estimates
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+keep_clock_layers
+set_dont_use $place(dont_use)
+
+set block [ord::get_db_block]
+
+# Frozen cells
+# Every cell that the take-over did not add keeps its master and place, so a repair can
+# only size, buffer or move the new cells and add cells of its own. The input port
+# buffers are frozen too, so hold repair pads at the failing loads and never turns a
+# shared port buffer into a delay cell.
+set new_cells {}
+foreach line [split [read [set channel [open $reports/take_over_cells.txt]]] \n] {
+    if {$line ne ""} {
+        dict set new_cells [lindex [split $line " "] 0] 1
+    }
+}
+close $channel
+set frozen {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+    }
+}
+puts "repair: [llength $frozen] cells of the frozen layout kept as they are"
+
+# The scan enable tree gets no hold padding. Sign-off holds scan_en constant in both
+# modes, and a delay cell on the tree would take every gate below it off the tree.
+set enable_nets [list [[$block findBTerm $scan(enable_port)] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    foreach iterm [[lindex $enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend enable_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach net $enable_nets {
+    $net setDoNotTouch 1
+}
+puts "repair: [llength $enable_nets] scan enable nets kept as they are"
+
+# The new cones hold the worst paths of the block, so their repair aims at a margin
+# that covers the flow's few picoseconds of optimism against the sign-off timing.
+set route(setup_margin) 10
+
+set rules_file $platform/$route(extraction_rules)
+
+proc extract_corners {stage} {
+    global rules_file results flow_corners
+    extract_parasitics -ext_model_file $rules_file
+    write_spef $results/${stage}.spef
+    foreach corner $flow_corners {
+        read_spef -corner $corner $results/${stage}.spef
+    }
+}
+
+proc failing {} {
+    global route
+    return [expr {[sta::worst_slack_cmd max] < [sta::time_ui_sta $route(setup_margin)]
+                  || [sta::worst_slack_cmd min] < [sta::time_ui_sta $route(hold_margin)]}]
+}
+
+# Cell places and masters, to find the nets whose pins a round changed
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $state
+}
+
+extract_corners 11_eco_start
+report_timing_summary repair_before
+
+# Rounds
+# Each round repairs on the extracted wires, legalizes, drops the wires of every net that
+# touches a new, moved or resized cell, and routes those nets again.
+for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
+    set before [cell_state]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route(setup_margin)
+    unset_dont_use $cts(hold_cells)
+    repair_hold $route(hold_margin) $cts(hold_buffer_percent)
+    set_dont_use $cts(hold_cells)
+    set placed [lmap inst $frozen {expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}}]
+    foreach inst $placed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $placed {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "repair: round $round rewires [dict size $touched] nets"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+    extract_corners 11_repair_round$round
+    report_timing_summary repair_round$round
+}
+
+# Reports
+report_timing_summary repair
+report_checks -path_delay max -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/repair_setup_paths.rpt
+report_checks -path_delay min -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/repair_hold_paths.rpt
+
+# Checks and results
+# Without a round, the router's report of the detailed routing stands for this stage.
+foreach inst $frozen {
+    $inst setDoNotTouch 0
+}
+foreach net $enable_nets {
+    $net setDoNotTouch 0
+}
+global_connect
+write_db $results/11_eco.odb
+if {$round == 1} {
+    file copy -force $reports/detail_route_drc.rpt $reports/eco_drc.rpt
+}
+check_routed_design repair $reports/eco_drc.rpt
+check_clock_cells
+report_vt_mix repair
+check_supplies
+flow_finish repair
