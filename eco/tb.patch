@@ -1,0 +1,219 @@
+--- a/tb/haarlem_alf_tb.sv
++++ b/tb/haarlem_alf_tb.sv
+@@ -1,4 +1,4 @@
+-// Haarlem-ALF top-level testbench: runs one case of tests/cases/ chosen by +test=NAME
++// Haarlem-ALF top-level testbench: runs one case, chosen by +test=NAME, from +cases=DIR/ (tests/cases/)
+ module haarlem_alf_tb;
+ 
+   // operation codes, as written by model/cases.py
+@@ -21,6 +21,8 @@
+   localparam logic [7:0] OP_RESET_AT_BEAT = 8'h10;
+   localparam logic [7:0] OP_INFO = 8'h11;
+   localparam logic [7:0] OP_AXI_BACKGROUND = 8'h12;
++  localparam logic [7:0] OP_DRAIN_PAIR = 8'h13;
++  localparam logic [7:0] OP_RESET_BEFORE_RECORD = 8'h14;
+ 
+   localparam int PROC_ID = 1;
+   localparam int PROC_WRITE_READ_SAME_CYCLE = 2;
+@@ -142,6 +144,7 @@
+   logic [255:0] beats [0:MAX_BEATS-1];
+   logic [63:0] expected [0:MAX_RECORDS-1];
+   string test_name = "";
++  string cases = "tests/cases/";
+   int total_records = 0;
+   longint budget_cycles = 0;
+   int lanes = 0;
+@@ -340,6 +343,7 @@
+   int record_pointer = 0;
+   int records_since_reset = 0;
+   int record_skip = 0;
++  int gain_records = 0;
+   logic dec_was_stalled = 1'b0;
+   logic [63:0] dec_stalled_data = '0;
+ 
+@@ -347,6 +351,7 @@
+     case (dec_mode)
+       0: dec_ready <= 1'b1;
+       1: dec_ready <= ($urandom % 100) < dec_param_a;
++      3: dec_ready <= 1'b0;
+       default: begin
+         if (dec_burst > 0) begin
+           dec_burst--;
+@@ -401,7 +406,11 @@
+         fail($sformatf("record %0d is %016x, expected %016x (ctu %0d picture %0d)", record_pointer,
+                        dec_data, expected[record_pointer], expected[record_pointer][15:0],
+                        expected[record_pointer][31:16]));
++      end else if (!dec_data[32] && dec_data[63:48] != 16'h0) begin
++        fail($sformatf("record %0d has luma off and a gain of %0d", record_pointer, dec_data[63:48]));
+       end
++      if (dec_data[63:48] != 16'h0)
++        gain_records++;
+       record_pointer++;
+       records_since_reset++;
+       previous_record_cycle = last_record_cycle;
+@@ -1254,11 +1263,12 @@
+       fail("no +test=NAME given");
+     if ($value$plusargs("seed=%d", seed))
+       void'($urandom(seed));
+-    $readmemh({"tests/cases/", test_name, "/ops.hex"}, ops);
+-    $readmemh({"tests/cases/", test_name, "/packets.hex"}, beats);
+-    $readmemh({"tests/cases/", test_name, "/records.hex"}, expected);
++    void'($value$plusargs("cases=%s", cases));
++    $readmemh({cases, test_name, "/ops.hex"}, ops);
++    $readmemh({cases, test_name, "/packets.hex"}, beats);
++    $readmemh({cases, test_name, "/records.hex"}, expected);
+     if (ops[0][127:120] !== OP_INFO)
+-      fail({"tests/cases/", test_name, "/ops.hex does not start with its run information"});
++      fail({cases, test_name, "/ops.hex does not start with its run information"});
+     budget_cycles = 1000 * longint'(ops[0][119:96]);
+     total_records = ops[0][95:64];
+     $display("run %s: %0d records expected, watchdog at %0d core cycles", test_name, total_records,
+@@ -1334,6 +1344,32 @@
+           record_skip = c;
+           repeat (8) @(posedge core_clk);
+         end
++        OP_DRAIN_PAIR: begin
++          // both entries of the output buffer must be full, so two records leave back to back
++          if (dec_mode != 3)
++            fail("the output buffer is drained without dec_ready held low");
++          if (record_pointer != int'(a))
++            fail($sformatf("%0d records taken while dec_ready was low", record_pointer - int'(a)));
++          dec_mode = 0;
++          waited = 0;
++          while (record_pointer < int'(a) + 2) begin
++            @(posedge core_clk);
++            if (++waited > 8)
++              fail("the output buffer did not hold two records");
++          end
++        end
++        OP_RESET_BEFORE_RECORD: begin
++          // record b would leave one record interval after record b - 1; reset a cycles before
++          while (record_pointer < int'(b)) @(posedge core_clk);
++          if (dec_mode != 0)
++            fail("a reset timed from the record interval needs dec_ready high");
++          while (core_cycle + 1 < last_record_cycle + record_interval - longint'(a))
++            @(posedge core_clk);
++          if (record_pointer != int'(b))
++            fail("the record of the CTU cut by the core reset left before the reset");
++          pulse_core(CORE_RESET_CYCLES, c);
++          repeat (8) @(posedge core_clk);
++        end
+         OP_DEC_MODE: begin
+           dec_mode = a;
+           dec_param_a = b == 0 ? 1 : b;
+@@ -1389,8 +1425,8 @@
+     if (record_pointer != total_records)
+       fail($sformatf("%0d of %0d records received", record_pointer, total_records));
+     repeat (64) @(posedge core_clk);
+-    $display("%0d records, %0d AXI accesses (%0d in the background), %0d pass-through words, %0d core cycles",
+-             record_pointer, axi_handshakes, background_reads, pt_words, core_cycle);
++    $display("%0d records, %0d with a luma gain, %0d AXI accesses (%0d in the background), %0d pass-through words, %0d core cycles",
++             record_pointer, gain_records, axi_handshakes, background_reads, pt_words, core_cycle);
+     if (errors == 0)
+       $display("BENCH PASS");
+     $finish;
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -3,7 +3,8 @@
+ 
+ The testbench ``haarlem_alf_tb`` drives ``haarlem_alf`` at its ports only and checks
+ everything it sees against the reference model in ``model/``. It is a small interpreter: each
+-run reads one case from ``tests/cases/NAME/`` (chosen with ``+test=NAME``), whose ``ops.hex``
++run reads one case from ``tests/cases/NAME/`` (chosen with ``+test=NAME``, and from another
++folder with ``+cases=DIR/``), whose ``ops.hex``
+ lists AXI accesses, packets to send, waits, resets and procedures in order, with the response
+ and read data that the model expects. ``packets.hex`` holds the statistics packets (232 beats
+ each) and ``records.hex`` the decision records in order.
+@@ -18,8 +19,9 @@
+ 
+ ``python3 model/sensitivity.py`` breaks one rule of the model at a time (cross-term weight,
+ exponent, coefficient sign, tie rules, rate shift and relation, masks, Cb and Cr rates, the
+-previous-choice reset, stored-set ages) and reports the cases whose records change. Every rule
+-is caught by at least one case.
++previous-choice reset, stored-set ages, and for the luma cost gain its rounding, saturation, width,
++rate relation, masks and the record it belongs to) and reports the cases whose records change.
++Every rule is caught by at least one case.
+ 
+ Checks
+ ------
+@@ -37,8 +39,9 @@
+                         to R2 drop, ``pt_out_valid`` low at E5 to R4)
+ statistics              ``stat_ready`` low at E5 to R3 of a core reset and high by R6; a beat
+                         offered at R4 is taken by R6
+-decision                records in order and equal to the model's; ``dec_data`` stable while
+-                        stalled; ``dec_valid`` low at E5 to R3
++decision                records in order and equal to the model's in all 64 bits; the gain
++                        (bits 63 to 48) zero in every record with luma off; ``dec_data`` stable
++                        while stalled; ``dec_valid`` low at E5 to R3
+ AXI4-Lite               ``axi_awready`` equals ``axi_wready``; one access at a time; responses
+                         held until taken; ready and valid outputs low at E5 to R3 of a cfg
+                         reset; no access taken during a core reset; the first access after a
+@@ -63,7 +66,7 @@
+                                                                       winners; a weak but good filter beating off;
+                                                                       equal fixed sets (lower number wins); zero
+                                                                       filters tying with off; a picture without a
+-                                                                      new set
++                                                                      new set; the luma cost gain (see below)
+ ``+test=ring``                                                        eleven pictures back to back, a new set written
+                                                                       while the previous picture runs, no new set
+                                                                       after reset and in mid-stream, every stored
+@@ -110,7 +113,7 @@
+                                                                       busy; prints ``FIGURE ctu_cycles``
+ ``+test=ties``                                                        exact ties between candidates with equal
+                                                                       filters, over eight pictures that fill the
+-                                                                      ring; see below
++                                                                      ring, with gains inside the range; see below
+ ====================================================================  =================================================
+ 
+ Ties
+@@ -132,6 +135,50 @@
+ nonzero radix-4 digit that a position can take (+2 never occurs in the lowest) at each position,
+ so that every lane's multiplier sees every digit.
+ 
++In the second build of the run, every candidate kind gets one luma rate for both relations, so the
++ties stay, and off's two rates are set from the first build's costs. This puts the gain of the
++first CTU of each picture, and of the closest later one, well inside the range, where most natural
++CTUs saturate it.
++
++Luma cost gain
++--------------
++
++Costs of natural statistics are so large that their gain is mostly 65535. The last pictures of the
++``directed`` run therefore use a new set with a unit filter (1/128 on tap 0) in luma classes 0 and
++1 and every tap at -128 in the other classes. The fixed and stored candidates are priced out with
++rate terms of 0xFFFF0000, so the new set alone meets off. Statistics with a single term in class 0
++(exponent 0) and class 1 (exponent 15) then give the new set any cost we want, and G follows from
++off's rates of 100 (rel 0) and 65545 (rel 1) and the new set's of 10 (rel 0) and 30 (rel 1).
++
++==========  ================================================  ======================
++CTU         G                                                 gain
++==========  ================================================  ======================
++0x400       8,683,520, the specification's example, rel 0     133
++0x401       7.5 steps, rel 1                                  8
++0x402       32,767                                            0, luma on
++0x410       4,294,934,527, one below saturation               65535
++0x411       4,294,934,528                                     65535
++0x412       4,294,934,529                                     65535
++0x413       above 2^60, 23 classes at full scale              65535
++0x414       1234 steps, cut by a core reset                   never sent
++0x420       0, luma off with every stored and new candidate   0
++            masked, first CTU after the reset
++==========  ================================================  ======================
++
++CTU 0x413 has the largest row sums (all R and y at -2^19) at exponent 15, and G's bits below 2^48
++alone would round to 101, so a G held in too few bits shows. CTU 0x402 also leaves luma on with
++a gain of 0, and 0x420 would be won by the masked new set if masks were ignored.
++
++``dec_ready`` is held low over the first three CTUs. The third one waits in the store while the
++first two records fill the output buffer, and when ``dec_ready`` rises the bench requires both
++records (gains 133 and 8) within eight cycles. CTU 0x414 follows 0x412 and 0x413 back to back,
++and the bench asserts the core reset 40 cycles before its record would leave, taking the time from
++the interval of the two records before. The Cb and Cr rows alone take 112 cycles after the last luma
++row, so the reset falls after the luma minimum and before the record enters the buffer.
++
++The gain at a tie comes from the ``directed`` CTUs where the zero filters tie with off (gain 0) and
++fixed sets 4 and 9 tie (the gain of set 4), and from every CTU of ``ties``.
++
+ Running outside the sign-off
+ ----------------------------
+ 
