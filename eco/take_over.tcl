@@ -214,6 +214,29 @@ while {[llength $freed_nets] > 0} {
 }
 puts "take_over: [dict size $new_cells] cells added, [llength $removed_cells] removed ([join $removed_cells])"
 
+# Leaf nets below a clock gate, each with the places of its registers
+proc leaf_nets {gate} {
+    set leaves {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set sinks {}
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend sinks [centre $inst]
+            }
+        }
+        if {[llength $sinks] > 0} {
+            lappend leaves [list $net $sinks]
+        }
+    }
+    return $leaves
+}
+
 # Starting places
 # Each new cell starts at the mean place of the cells and ports it connects to, new ones
 # included, found by a few rounds of averaging. Clock and scan pins do not pull.
@@ -245,6 +268,7 @@ foreach {name inst} $new_cells {
     }
     dict set anchors $name $points
     dict set neighbours $name $linked
+
 }
 set all_points [concat {*}[dict values $anchors]]
 set sum_x 0
@@ -313,27 +337,6 @@ puts "take_over: legalizing moved a new cell by up to [format %.1f [expr {$moved
 # A new clock gate hangs on the net that clocks the nearest gate of its own unit in the
 # frozen layout, so its registers sit one gate deep in the tree like every other gated
 # group.
-proc leaf_nets {gate} {
-    set leaves {}
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set sinks {}
-        foreach iterm [loads_of $net] {
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                lappend sinks [centre $inst]
-            }
-        }
-        if {[llength $sinks] > 0} {
-            lappend leaves [list $net $sinks]
-        }
-    }
-    return $leaves
-}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -342,6 +345,8 @@ foreach inst [$block getInsts] {
     }
 }
 set clock_nets_changed {}
+set far_registers {}
+set leaf_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach pin $clock_pins {
     lassign $pin name pin_name source_kind source
     set name [layout_name $name]
@@ -368,6 +373,13 @@ foreach pin $clock_pins {
                 flow_fail "clock gate $source has no leaf"
                 continue
             }
+            set best_driver [[driver_of $best] getInst]
+            set below_root [expr {[string match BUF* [[$best_driver getMaster] getName]]
+                                  && [[$best_driver findITerm A] getNet] ne [[[find_inst $source] findITerm GCLK] getNet]}]
+            if {$best_distance > $leaf_reach && $below_root} {
+                dict lappend far_registers $source [list $iterm $best]
+                continue
+            }
             $iterm connect $best
             dict set clock_nets_changed [$best getName] $best
         }
@@ -390,9 +402,39 @@ foreach pin $clock_pins {
     }
 }
 
+# Registers far from every leaf of their gate get a leaf buffer of their own, fed by the
+# net that feeds the nearest leaf, so they sit at the same depth of the tree as the
+# gate's other registers and not at the end of a long leaf wire. A gate whose one buffer
+# drives all its registers gets no second buffer, which would load the gate's output.
+set clock_buffers {}
+foreach {gate registers} $far_registers {
+    set nearest [lindex $registers 0 1]
+    set leaf_driver [[driver_of $nearest] getInst]
+    set feed [[$leaf_driver findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign [centre [[lindex $register 0] getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf [odb::dbNet_create $block clknet_eco_[$nearest getName]]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_eco_[$nearest getName]]
+    $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    foreach register $registers {
+        [lindex $register 0] connect $leaf
+    }
+    dict set new_nets [$leaf getName] $leaf
+    dict set clock_nets_changed [$feed getName] $feed
+    dict set clock_buffers [$buffer getName] $buffer
+    puts "take_over: [$buffer getName] on [$feed getName] clocks [llength $registers] registers of $gate"
+}
+
 # A new gate drives its registers through one strong buffer, as the tree builder gave
 # every gate of the frozen layout.
-set clock_buffers {}
 foreach {name inst} $new_cells {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm GCLK]
