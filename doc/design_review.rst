@@ -240,3 +240,102 @@ named in the last column gives the figures before and after.
      - serious
      - The abstract's M6 and M7 obstructions leave every reserved track free.
      - The own abstract check on the written LEF, and ``r09``.
+
+Release 1.1 review
+------------------
+
+The luma cost gain of release 1.1 was reviewed before its RTL patch was
+final, by reading the requirements and the changed sections alone (Decision
+record, Decision and its Luma cost gain subsection, and the interface's
+Decision stream). Rows 24 to 31 are its findings. Cases are the testbench's
+runs on the patched copy, with the CTU indices of the directed run; the model's
+unit tests are in its own test file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The first text wrote G with one relation for off and the candidate,
+       but off and a candidate are compared under their own relations. At
+       the first CTU of a picture (off at rel 0, candidates at rel 1) with
+       ``RATE[0][0][0]`` = 2, ``RATE[0][0][1]`` = 40, ``RATE[0][1][0]`` = 5,
+       ``RATE[0][1][1]`` = 30 and a fixed candidate of cost -4,096,000, the
+       true gain is 35 and the text gave 73 or 60.
+     - serious
+     - G is the difference of the two totals that the decision compared,
+       each with its own relation. The RTL keeps the off rate that started
+       the luma minimum.
+     - ``directed`` CTU 0x400 (off at rel 0) and 0x401 to 0x414 (off at
+       rel 1), ``ties`` (off rates differ by relation), and the model's
+       relation rule in the sensitivity run.
+   * - 25
+     - By the same fault, with the previous choice off, ``RATE[0][0][0]`` =
+       200, ``RATE[0][0][1]`` = 0, ``RATE[0][1][1]`` = 10 and a cost of
+       -100,000, the text's G was -555,360 and the field would read 0xFFF8.
+     - serious
+     - Fixed with row 24: G is at least 1 whenever luma is on, and the field
+       is stated as unsigned.
+     - As row 24, and the testbench's check that the gain is zero whenever
+       luma is off.
+   * - 26
+     - The text put saturation at G = 4,294,934,528, but the field is
+       already 65535 from G = 4,294,868,992 (65534.5 steps), so a testbench
+       following it would place the edge wrongly.
+     - minor
+     - The text gives 4,294,868,992 as the first G that reads 65535.
+     - Model unit tests at the threshold and one step either side, and
+       ``directed`` CTUs 0x410 to 0x412.
+   * - 27
+     - The width of G was not stated. With a signed 64-bit cost and 32-bit
+       rate terms G can exceed 2^63, and a 64-bit difference could wrap.
+     - minor
+     - The text states that costs stay below 2^62 in magnitude, so the
+       totals never wrap and G is exact below 2^63. The RTL takes G's bits
+       31 to 15 from a 32-bit difference and the saturation from a 64-bit
+       compare with the cost of off less 2^32.
+     - Model unit test of the largest G, and ``directed`` CTU 0x413 (G above
+       2^60, where a G kept in 48 bits would read 101).
+   * - 28
+     - What a core reset does to a gain that is computed but not yet
+       buffered was not stated.
+     - moderate
+     - The text says that a core reset clears the gain with the rest of the
+       decision and that such a record is lost with its gain.
+     - ``directed`` CTU 0x414 (core reset after the luma minimum, before the
+       record) and 0x420 (the next CTU's gain), ``reset_sweep``.
+   * - 29
+     - A release 1.1 record with a gain of 0 looks like a release 1.0 record,
+       and no register tells the releases apart.
+     - note
+     - None in release 1.1, because the change keeps every register. The
+       text says so. A release that rebuilds the base should raise the ID
+       register's version.
+     - Open.
+   * - 30
+     - The record table said "see below" and did not call the field
+       unsigned.
+     - note
+     - The table names the Luma cost gain subsection and says unsigned.
+     - Text only.
+   * - 31
+     - The requirements bound the time until a decision leaves, and the
+       text counts to the record's entry into the output buffer. Not
+       introduced by release 1.1.
+     - note
+     - None. The bound serves the next CTU's rate terms, which read the
+       previous-choice state updated at buffer entry, and the text already
+       says so.
+     - The RTL's assertion of the 8-cycle bound, in every run.
+
+Two faults of the change were found while building it rather than by the
+review. The first RTL patch took the saturation flag from a 65-bit difference,
+which left the new cone 350 ps short of the clock in the frozen placement,
+so the patch now uses the compare of row 27. Chain 23 holds only fab_clk
+flops, so its three new core_clk flops come at its head with a lockup latch,
+by the rule that gave chain 22 its two. Both are in the ECO's run record.
