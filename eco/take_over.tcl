@@ -23,6 +23,9 @@ foreach {layer share} $route(layer_adjustments) {
 }
 global_route -start_incremental
 
+# A gate's second buffer, for up to about 20 registers
+set cts(gate_sibling_buffer) BUFx8_ASAP7_75t_L
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -346,6 +349,7 @@ foreach inst [$block getInsts] {
 }
 set clock_nets_changed {}
 set far_registers {}
+set root_registers {}
 set leaf_reach [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach pin $clock_pins {
     lassign $pin name pin_name source_kind source
@@ -376,7 +380,11 @@ foreach pin $clock_pins {
             set best_driver [[driver_of $best] getInst]
             set below_root [expr {[string match BUF* [[$best_driver getMaster] getName]]
                                   && [[$best_driver findITerm A] getNet] ne [[[find_inst $source] findITerm GCLK] getNet]}]
-            if {$best_distance > $leaf_reach && $below_root} {
+            if {!$below_root} {
+                dict lappend root_registers $source $iterm
+                continue
+            }
+            if {$best_distance > $leaf_reach} {
                 dict lappend far_registers $source [list $iterm $best]
                 continue
             }
@@ -431,6 +439,27 @@ foreach {gate registers} $far_registers {
     dict set clock_nets_changed [$feed getName] $feed
     dict set clock_buffers [$buffer getName] $buffer
     puts "take_over: [$buffer getName] on [$feed getName] clocks [llength $registers] registers of $gate"
+}
+
+# Where one buffer below a gate drives all the gate's registers, the new registers get a
+# second buffer beside it on the gate's output, so the first keeps its load and slew.
+foreach {gate registers} $root_registers {
+    set inst [find_inst $gate]
+    set output [[$inst findITerm GCLK] getNet]
+    set leaf [odb::dbNet_create $block clknet_eco_[$output getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $cts(gate_sibling_buffer)] clkbuf_eco_[$output getName]]
+    lassign [centre $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $registers {
+        $iterm connect $leaf
+    }
+    dict set new_nets [$leaf getName] $leaf
+    dict set clock_nets_changed [$output getName] $output
+    dict set clock_buffers [$buffer getName] $buffer
+    puts "take_over: [$buffer getName] beside the buffer of $gate clocks [llength $registers] registers"
 }
 
 # A new gate drives its registers through one strong buffer, as the tree builder gave
