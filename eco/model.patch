@@ -179,7 +179,7 @@
      case.settle()
  
      case.mark("state after the picture")
-@@ -146,14 +203,73 @@
+@@ -146,14 +203,97 @@
      slot = case.ctu(NOISE13, first.chroma[0], NOISE7)
      case.send(slot, 0x200, first=True)
      expect(case, luma=None, cb=0, cr=None)
@@ -190,6 +190,7 @@
      case.settle()
      case.read_status()
 +    run_gain(case, first)
++    run_relation(case, first)
      return case
  
  
@@ -250,10 +251,33 @@
 +    case.read_status()
 +
 +
++def run_relation(case, chosen):
++    case.mark("previous chroma choices at their rel-0 rates")
++    # Zero statistics cost nothing, so in the second CTU the new set keeps Cb and Cr only by its
++    # rel-0 rate against off's rel-1 rate. Taken as off, either previous choice turns them off.
++    case.set_rates(rates())
++    case.write_new_set(chosen)
++    case.commit(True)
++    slot = case.ctu(NOISE13, chosen.chroma[0], chosen.chroma[1])
++    case.send(slot, 0x430, first=True)
++    expect(case, cb=7, cr=7)
++
++    classes = [empty_class(case, m.LUMA_TAPS) for _ in range(m.LUMA_CLASSES)]
++    classes += [empty_class(case, m.CHROMA_TAPS) for _ in range(2)]
++    case.send(case.add_packet(m.CtuStats(classes)), 0x431, last=True)
++    expect(case, cb=7, cr=7)
++    _, cb, cr = case.engine.last_costs
++    table = case.engine.table
++    for component, costs in ((1, cb), (2, cr)):
++        assert m.decide(component, costs, table.chroma_valid, table.rates, None) is None
++    case.settle()
++    case.read_status()
++
++
  def run_ring():
      case = Case("ring", 12)
      case.check_id()
-@@ -754,7 +870,34 @@
+@@ -754,7 +894,34 @@
      return groups
  
  
@@ -288,7 +312,7 @@
      case = Case("ties", 23)
      rng = case.rng
      case.check_id()
-@@ -799,7 +942,10 @@
+@@ -799,7 +966,10 @@
          new_set = LumaSet(luma_set(23 if last_picture else 22 - number),
                            [palettes[comp][entry[comp]] for comp in range(2)])
          case.write_new_set(new_set)
@@ -299,7 +323,7 @@
          for n, (luma_class, cb_entry, cr_entry) in enumerate(ctus):
              # Targets a little off the filters keep the row sums large, and low chroma levels
              # keep the exponents small, so the low bits of every cost move from row to row.
-@@ -810,6 +956,7 @@
+@@ -810,6 +980,7 @@
              case.send(slot, index, first=(n == 0), last=(n == len(ctus) - 1))
              groups = tie_coverage(case, covered)
              assert len(groups[0]) > 1, "luma CTU %d without a tie" % index
@@ -307,7 +331,7 @@
              index += 1
      case.settle()
      case.read_status()
-@@ -830,8 +977,9 @@
+@@ -830,8 +1001,9 @@
          case.finish()
          case.write_files(CASES)
          kinds, lines = describe(case)
@@ -334,7 +358,7 @@
  
  
  def cross_weight(weight):
-@@ -75,14 +77,74 @@
+@@ -75,14 +77,80 @@
              choices = [m.decide(0, luma, table.luma_valid, table.rates, self.previous[0]),
                         m.decide(1, cb, table.chroma_valid, table.rates, self.previous[1]),
                         m.decide(2, cr, table.chroma_valid, table.rates, self.previous[2])]
@@ -407,12 +431,22 @@
 +    return patch
 +
 +
++def previous_taken_as_off(component):
++    def decide(comp, costs, valid, rates, previous):
++        return ORIGINAL["decide"](comp, costs, valid, rates, None if comp == component else previous)
++    return {"decide": decide}
++
++
  def stored_ages_reversed():
      def stored_slot(self, age):
          return (self.ns_slot - 7 + age) % m.SLOTS
-@@ -102,6 +164,15 @@
+@@ -101,7 +169,19 @@
+     ("masks ignored", decide_variant(ignore_masks=True)),
      ("Cb and Cr rate terms swapped", decide_variant(swap_chroma_rates=True)),
      ("previous choice kept across a picture start", previous_kept()),
++    ("luma previous choice taken as off", previous_taken_as_off(0)),
++    ("Cb previous choice taken as off", previous_taken_as_off(1)),
++    ("Cr previous choice taken as off", previous_taken_as_off(2)),
      ("stored ages counted from the oldest slot", stored_ages_reversed()),
 +    ("gain truncated instead of rounded", gain_rounding("truncated")),
 +    ("gain halves rounded down", gain_rounding("half down")),
@@ -426,7 +460,7 @@
  ]
  
  
-@@ -118,6 +189,7 @@
+@@ -118,6 +198,7 @@
          setattr(m, name, function)
      m.Engine.evaluate_ctu = ORIGINAL_EVALUATE_CTU
      m.Engine.stored_slot = ORIGINAL_STORED_SLOT

@@ -130,9 +130,9 @@
  exponent, coefficient sign, tie rules, rate shift and relation, masks, Cb and Cr rates, the
 -previous-choice reset, stored-set ages) and reports the cases whose records change. Every rule
 -is caught by at least one case.
-+previous-choice reset, stored-set ages, and for the luma cost gain its rounding, saturation, width,
-+rate relation, masks and the record it belongs to) and reports the cases whose records change.
-+Every rule is caught by at least one case.
++previous-choice reset, the previous choice of luma, Cb or Cr taken as off, stored-set ages, and
++for the luma cost gain its rounding, saturation, width, rate relation, masks and the record it
++belongs to) and reports the cases whose records change. Every rule is caught by at least one case.
  
  Checks
  ------
@@ -148,16 +148,17 @@
  AXI4-Lite               ``axi_awready`` equals ``axi_wready``; one access at a time; responses
                          held until taken; ready and valid outputs low at E5 to R3 of a cfg
                          reset; no access taken during a core reset; the first access after a
-@@ -63,7 +66,7 @@
+@@ -63,7 +66,8 @@
                                                                        winners; a weak but good filter beating off;
                                                                        equal fixed sets (lower number wins); zero
                                                                        filters tying with off; a picture without a
 -                                                                      new set
-+                                                                      new set; the luma cost gain (see below)
++                                                                      new set; the luma cost gain (see below); Cb
++                                                                      and Cr kept on by their rel-0 rate
  ``+test=ring``                                                        eleven pictures back to back, a new set written
                                                                        while the previous picture runs, no new set
                                                                        after reset and in mid-stream, every stored
-@@ -110,7 +113,7 @@
+@@ -110,7 +114,7 @@
                                                                        busy; prints ``FIGURE ctu_cycles``
  ``+test=ties``                                                        exact ties between candidates with equal
                                                                        filters, over eight pictures that fill the
@@ -166,7 +167,7 @@
  ====================================================================  =================================================
  
  Ties
-@@ -132,6 +135,50 @@
+@@ -132,6 +136,57 @@
  nonzero radix-4 digit that a position can take (+2 never occurs in the lowest) at each position,
  so that every lane's multiplier sees every digit.
  
@@ -178,7 +179,7 @@
 +Luma cost gain
 +--------------
 +
-+Costs of natural statistics are so large that their gain is mostly 65535. The last pictures of the
++Costs of natural statistics are so large that their gain is mostly 65535. The gain pictures of the
 +``directed`` run therefore use a new set with a unit filter (1/128 on tap 0) in luma classes 0 and
 +1 and every tap at -128 in the other classes. The fixed and stored candidates are priced out with
 +rate terms of 0xFFFF0000, so the new set alone meets off. Statistics with a single term in class 0
@@ -213,6 +214,13 @@
 +
 +The gain at a tie comes from the ``directed`` CTUs where the zero filters tie with off (gain 0) and
 +fixed sets 4 and 9 tie (the gain of set 4), and from every CTU of ``ties``.
++
++The ``directed`` run ends with a picture of two CTUs on the first new set at the usual rates. In
++0x430 the new set wins Cb and Cr. CTU 0x431 has zero statistics, so every candidate costs 0, and
++the new set keeps both components only because its rel-0 rate (80 times the component's scale) is
++below off's rel-1 rate (150 times). If the previous choice of either component were taken as off,
++off would cost 0 there and the new set 220 times the scale, and that component would turn off. No
++other case has a CTU where this matters for Cr.
 +
  Running outside the sign-off
  ----------------------------
