@@ -348,21 +348,16 @@ include scripts/signoff/own_checks.mk
 include eco/eco.mk
 
 # Sign-off: release 1.0's layout and the release 1.1 ECO on it, each to GDS and views,
-# then the sign-off command on both configurations side by side, the own checks and the
-# views against the block on both layouts; each always runs, and any one failing fails
-# the target.
-SIGNOFF_LOGS := build/signoff_logs
+# then the sign-off command on both configurations, the own checks and the views against
+# the block on both layouts; each always runs, and any one failing fails the target. The
+# two sign-off runs go one after the other, because side by side they came near the
+# machine's 48 GB and one was killed when other jobs shared it.
 .PHONY: signoff
 signoff: final views eco_final eco_views
-	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf \
-		> $(SIGNOFF_LOGS)/haarlem_alf.log 2>&1 & base=$$!; \
+	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
-		--out build/signoff/haarlem_alf-eco > $(SIGNOFF_LOGS)/haarlem_alf-eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_LOGS)/haarlem_alf.log $(SIGNOFF_LOGS)/haarlem_alf-eco.log; \
+		--out build/signoff/haarlem_alf-eco || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \

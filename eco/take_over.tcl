@@ -23,8 +23,9 @@ foreach {layer share} $route(layer_adjustments) {
 }
 global_route -start_incremental
 
-# A gate's second buffer, for up to about 20 registers
-set cts(gate_sibling_buffer) BUFx8_ASAP7_75t_L
+# A gate's second buffer, as strong as its first: it stands beside the gate and drives
+# registers up to 40 um away
+set cts(gate_sibling_buffer) BUFx16f_ASAP7_75t_L
 
 proc centre {inst} {
     set box [$inst getBBox]
