@@ -13,6 +13,32 @@ views (run r09) and the whole sign-off run on it (r10). The layout's inputs
 are those of commit 2bf8bf3, and the clean build of r11 rebuilt the same
 layout from a later commit.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the luma cost gain to bits 63 to 48 of ``dec_data``
+(specification, Luma cost gain) as an ECO on the release 1.0 layout. Ports,
+pins, pin order, outline, the placement of every release 1.0 cell and the
+clock tree are those of release 1.0, which the ECO's sign-off proves against
+the release 1.0 DEF. A top built on the release 1.0 abstract can take the
+release 1.1 views without moving a wire at its boundary. What changes for the
+top:
+
+* ``dec_data[63:48]`` now leave from registers of the output buffer, through
+  the same output buffers as the other bits, so they carry the 470 ps
+  decision budget like every other ``dec_data`` bit. In release 1.0 they were
+  tied low.
+* The timing models gain arcs for those sixteen outputs. The other arcs were
+  not compared with release 1.0's.
+* The netlist and GDS gain about 580 cells in the decision unit and its
+  clock tree, and about 1,800 nets are routed differently.
+
+``make eco_final eco_views`` writes the release 1.1 views, with the same
+files as below, into ``$(ECO_BUILD)/views`` (``build/eco/views`` by
+default), and ``make eco_views_check`` compares them with the ECO layout as
+``views_check`` does for release 1.0. The run record of the ECO
+(``runs/r14_eco_gain.rst``) gives its figures.
+
 Views
 -----
 

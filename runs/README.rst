@@ -36,6 +36,27 @@ r12    d57eb21    release run on the  +50.8     0.0       +4.8      n/a       0 
                   r11 build                                                          pending
 r13    2bf8bf3    findings on the     n/a       n/a       n/a       n/a       n/a    r07 layout read, nothing      ``r13_base_findings.rst``
                   r07 layout                                                         changed
+r14a   9a5ba2a    ECO to the repair   -363.9    -368.5    +3.8      not run   0      ECO with a 65-bit gain        ``r14_eco_gain.rst``
+                  rounds                                                             difference, 568 cells added
+r14b   98fd453    ECO whole sign-off  +44.0     0.0       +4.8      n/a       0      582 cells added, 1,793 nets   ``r14_eco_gain.rst``
+                  (fail: frozen,                                                     rerouted, 72.78 mW
+                  clocks, goals,
+                  record)
+r14c   0f0d598    ECO own checks      +10.3     0.0       +5.2      not run   0      core skew 115 ps at SS        ``r14_eco_gain.rst``
+                  (fail: skew)                                                       (limit 80)
+r14d   0f0d598    ECO whole sign-off  +32.2     0.0       +2.8      n/a       0      575 cells added, 1,826 nets   ``r14_eco_gain.rst``,
+                  --record (fail:                                                    rerouted, 72.78 mW            ``signoff.csv``
+                  clock slew)
+r15    0791018    make signoff on a   +50.8     0.0       +4.8      624       0      1.0: SIGNOFF PASS; ECO run    ``r14_eco_gain.rst``
+                  clean checkout                                                     killed for memory; own
+                                                                                     checks 10 of 10 on both
+r15b   0791018    ECO sign-off on     +32.8     0.0       +4.4      n/a       0      28 passed, clock slew 66.2    ``r14_eco_gain.rst``
+                  the r15 build                                                      ps (fail), 574 cells added
+r16    96b5424    ECO bench,          n/a       n/a       n/a       n/a       n/a    27 of 30 and 19 of 20         ``r14_eco_gain.rst``
+                  coverage, mutants                                                  mutants; seed 6: 27 and 20
+r17    4bf53e9    ECO sign-off,       +35.6     0.0       +5.0      n/a       0      578 cells added, 1,859 nets   ``r14_eco_gain.rst``
+                  clock-related                                                      rerouted, slew 53.2 ps, own
+                  checks                                                             checks 10 of 10
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 The overflow column gives the gcell edges over the router's adjusted capacity
