@@ -75,8 +75,8 @@ First review
        timer, so no shift hold was repaired behind a gate.
      - serious
      - The flow's SDC leaves scan_en free; only the sign-off modes hold it.
-     - Sign-off in shift mode, hold at the fast corner (not yet run on a
-       routed layout).
+     - Sign-off in shift mode, hold at the fast corner: +4.8 ps on release
+       1.0's routed layout and +5.0 ps on release 1.1's (r18).
    * - 7
      - The exponents and last flag were needed about 15 cycles after the
        CTU's bank was freed.
@@ -106,14 +106,15 @@ First review
      - minor
      - The three 128x64 SRAMs stand in one column in the south row, leaving a
        band of about 60 um.
-     - Global-route congestion map (not yet run; the placed layout picture in
-       runs/ shows the free band).
+     - Global-route congestion picture of the routed layout (r08) and its
+       overflow counted in bins (r13).
    * - 11
      - Extra M7 straps would break the track reservation, since a wide strap
        needs 0.072 um spacing.
      - minor
      - Extra straps only on M5; no straps on M6 or M7.
-     - Reserved-track check on the routed layout (not yet run).
+     - Reserved-track own checks on the routed layout and on the abstract:
+       0 shapes on reserved tracks on both releases (r18).
    * - 12
      - With dec_ready low a record cannot leave within 8 cycles.
      - minor

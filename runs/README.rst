@@ -57,6 +57,9 @@ r16    96b5424    ECO bench,          n/a       n/a       n/a       n/a       n/
 r17    4bf53e9    ECO sign-off,       +35.6     0.0       +5.0      n/a       0      578 cells added, 1,859 nets   ``r14_eco_gain.rst``
                   clock-related                                                      rerouted, slew 53.2 ps, own
                   checks                                                             checks 10 of 10
+r18    b3fc359    make signoff on a   +50.8     0.0       +4.8      624       0      1.0 and ECO: SIGNOFF PASS;    ``r14_eco_gain.rst``
+                  clean checkout                                                     ECO +35.6 and +5.0 ps; own
+                                                                                     checks 10 of 10 on both
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 The overflow column gives the gcell edges over the router's adjusted capacity

@@ -115,9 +115,23 @@ survivors as release 1.0, listed in the testbench's README). A second draw
 (seed 6) caught 27 of 30 and 20 of 20, among them a mutant in the new luma
 off-rate register and the Cr previous-choice flag that first survived it.
 
+r18 ran ``make signoff`` on a clean clone of b3fc359 (the release commit),
+with ``build/`` linked to an empty folder, in 5,474 s at 8 threads. It rebuilt
+release 1.0 with the same DEF as its closure layout and the ECO with the same
+DEF as r17, and both sign-off runs ended in SIGNOFF PASS::
+
+    SIGNOFF PASS haarlem_alf: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haarlem_alf-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    own_checks: 10 passed, 0 failed          (each layout)
+    compare_timing: PASS slow / typical / fast, compare_abstract: PASS   (each layout)
+
+The ECO's goals check passed all eight items, the bench figure (9,496
+cycles) among them, and its figures equal r17's in every row of the table
+below. The lock check had nothing to compare in the clean clone.
+
 ===============================  ===============  ===============  ===========
-figure (sign-off unless named)   release 1.0      r15b (ECO)       r17 (ECO)
-                                 (r15)
+figure (sign-off unless named)   release 1.0      r15b (ECO)       r17, r18 (ECO)
+                                 (r15, r18)
 ===============================  ===============  ===============  ===========
 setup, func SS                   +50.8 ps         +32.8 ps         +35.6 ps
 setup, func TT / FF              +195.0 /         +161.6 /         +162.5 /
@@ -157,10 +171,7 @@ half of the die, about half of them neighbours that the router moved.
 What was not checked
 --------------------
 
-``make signoff`` did not end cleanly on a single commit: r15's ECO sign-off was
-killed for memory, r15b repeated it on the same build, and the final change
-of the gate's second buffer was checked by the targeted runs of r17, not by
-another clean ``make signoff``. The timing models of release 1.1 were checked
+The timing models of release 1.1 were checked
 against the ECO layout, not against release 1.0's models. The ECO reroutes
 about 900 nets that it did not touch, because the router moves neighbours, so
 the release 1.1 GDS differs from release 1.0's on every routing layer.
