@@ -64,16 +64,25 @@
              self.picture_open = False
 --- a/model/cases.py
 +++ b/model/cases.py
-@@ -29,6 +29,8 @@
+@@ -29,6 +29,9 @@
  OP_RESET_AT_BEAT = 0x10
  OP_INFO = 0x11
  OP_AXI_BACKGROUND = 0x12
 +OP_DRAIN_PAIR = 0x13
 +OP_RESET_BEFORE_RECORD = 0x14
++OP_TAKE_AT_PUSH = 0x15
  
  # procedures
  PROC_ID = 1
-@@ -229,6 +231,14 @@
+@@ -39,6 +42,7 @@
+ PROC_HELD_PAIR = 6
+ PROC_RESET_SWEEP = 7
+ PROC_HELD_CFG_RESET = 8
++PROC_HELD_CFG_CORE_RESET = 9
+ 
+ # reset domains and first-cycle accesses
+ CORE = 1
+@@ -229,6 +233,20 @@
          self.engine.packet(0, None, 1)
          self.op(OP_RESET_AT_BEAT, sequence, beats, skip, domains, cycles=CTU_BUDGET + 400)
  
@@ -85,12 +94,51 @@
 +        self.synced = True
 +        self.op(OP_RESET_BEFORE_RECORD, lead, index, len(self.records), cycles=CTU_BUDGET + 400)
 +
++    def take_at_push(self):
++        """Holds the record before the last CTU's and takes it in the cycle that pushes the last
++        CTU's record. The bench times it from the interval of the two records before, so the last
++        four CTUs must follow each other back to back."""
++        self.op(OP_TAKE_AT_PUSH, len(self.records) - 1, cycles=CTU_BUDGET)
++
      # procedures
  
      def proc(self, number, b=0, c=0, d=0, cycles=2000):
+@@ -273,6 +291,13 @@
+         assert resp == m.OKAY
+         self.proc(PROC_HELD_CFG_RESET, address, data, expected, cycles=POLL_BUDGET)
+ 
++    def held_write_cfg_core_reset(self, address, data, late):
++        """As held_write_cfg_reset, with a RATE[0] read taken behind the write, and then a core reset
++        before the gather ends: the write has no effect and the read is answered SLVERR."""
++        self.engine.reset_core()
++        self.synced = True
++        self.proc(PROC_HELD_CFG_CORE_RESET, address | int(late) << 16, data, len(self.records))
++
+     def write_during_gather(self, address, data, latency=0):
+         """A new-set window write while the gather runs: the window is still closed then."""
+         engine = self.engine
+@@ -282,7 +307,8 @@
+         engine.window_open = saved
+ 
+     def wait_gather_running(self):
+-        self.poll(m.ADDR_STATUS, 0b1000, 0b1000)
++        # the previous picture has closed before a gather starts, and the new one opens after it
++        self.poll(m.ADDR_STATUS, 0b1000, 0b1100)
+ 
+     def reset_sweep(self, kinds=7):
+         # the sweep ends with a read across all three resets, so every core register is at reset
 --- a/model/generate.py
 +++ b/model/generate.py
-@@ -11,8 +11,8 @@
+@@ -4,6 +4,8 @@
+ import os
+ import sys
+ 
++import numpy as np
++
+ HERE = os.path.dirname(os.path.abspath(__file__))
+ sys.path.insert(0, HERE)
+ 
+@@ -11,8 +13,8 @@
  import alf_stats as st  # noqa: E402
  from cases import (
      CFG, CORE, FAB, FIRST_AXI, FIRST_PT, FIRST_STAT, OP_AXI_BACKGROUND, OP_DEC_MODE,
@@ -101,7 +149,7 @@
  
  ROOT = os.path.dirname(HERE)
  CASES = os.path.join(ROOT, "tests", "cases")
-@@ -71,6 +71,13 @@
+@@ -71,6 +73,13 @@
              raise AssertionError("%s: last record's %s choice is %s, the case wants %s" % (case.name, name, got, want))
  
  
@@ -115,7 +163,7 @@
  def differs_without_reset_of_previous(case, previous):
      """True when the last CTU would decide otherwise had the previous choice not been cleared."""
      luma, cb, cr = case.engine.last_costs
-@@ -93,6 +100,54 @@
+@@ -93,6 +102,54 @@
  NOISE13 = zeros(m.LUMA_TAPS, m.LUMA_CLASSES)
  
  
@@ -170,7 +218,7 @@
  def configure(case, new_set=True, rate_terms=None):
      library(case)
      case.set_rates(rate_terms or rates())
-@@ -129,6 +184,8 @@
+@@ -129,6 +186,8 @@
          slot = case.ctu(luma, cb, cr, noise=0.6 if n == 3 else 0.3)
          case.send(slot, 0x100 + n, first=(n == 0), last=(n == len(plan) - 1))
          expect(case, **want)
@@ -179,7 +227,7 @@
      case.settle()
  
      case.mark("state after the picture")
-@@ -146,14 +203,97 @@
+@@ -146,14 +205,103 @@
      slot = case.ctu(NOISE13, first.chroma[0], NOISE7)
      case.send(slot, 0x200, first=True)
      expect(case, luma=None, cb=0, cr=None)
@@ -264,12 +312,18 @@
 +
 +    classes = [empty_class(case, m.LUMA_TAPS) for _ in range(m.LUMA_CLASSES)]
 +    classes += [empty_class(case, m.CHROMA_TAPS) for _ in range(2)]
-+    case.send(case.add_packet(m.CtuStats(classes)), 0x431, last=True)
++    case.send(case.add_packet(m.CtuStats(classes)), 0x431)
 +    expect(case, cb=7, cr=7)
 +    _, cb, cr = case.engine.last_costs
 +    table = case.engine.table
 +    for component, costs in ((1, cb), (2, cr)):
 +        assert m.decide(component, costs, table.chroma_valid, table.rates, None) is None
++
++    case.mark("a record taken in the cycle that pushes the next one")
++    for ctu in (0x432, 0x433):
++        slot = case.ctu(chosen.luma, chosen.chroma[0], chosen.chroma[1])
++        case.send(slot, ctu, last=(ctu == 0x433))
++    case.take_at_push()
 +    case.settle()
 +    case.read_status()
 +
@@ -277,7 +331,38 @@
  def run_ring():
      case = Case("ring", 12)
      case.check_id()
-@@ -754,7 +894,34 @@
+@@ -272,6 +420,11 @@
+     case.commit(False, expect=m.SLVERR)
+     case.read_status()
+ 
++    case.mark("a closed-window read and a write after it set no window error")
++    case.read(m.NEW_LUMA_BASE + 16 * 3)
++    case.write(m.ADDR_RATE + 4 * 7, 0x23456)
++    case.read(m.ADDR_ERROR)
++
+     case.mark("closed-window writes answer at once")
+     case.write(m.NEW_LUMA_BASE + 16 * 3, 0x01020304, latency=16, expect=m.SLVERR)
+     case.read(m.ADDR_RATE + 4 * 6, latency=16)
+@@ -672,6 +825,18 @@
+     case.wait_gather_running()
+     case.held_write_cfg_reset(m.FIXED_BASE + 16 * 40 + 4, 0x6B5A4938)
+     case.settle()
++
++    for late in (False, True):
++        case.mark("cfg reset under a held write, a read behind it, then a core reset%s"
++                  % (", one core cycle later" if late else ""))
++        case.set_rates(rates())
++        case.commit(False)
++        case.send(slot, 0x81 + int(late), first=True)
++        case.wait_gather_running()
++        case.held_write_cfg_core_reset(m.FIXED_BASE + 16 * 42, 0x5A6B7C0D, late)
++        case.read(m.ADDR_ID)
++        case.read(m.FIXED_BASE + 16 * 42)
++    case.settle()
+     return case
+ 
+ 
+@@ -754,7 +919,34 @@
      return groups
  
  
@@ -312,7 +397,21 @@
      case = Case("ties", 23)
      rng = case.rng
      case.check_id()
-@@ -799,7 +966,10 @@
+@@ -790,6 +982,13 @@
+         [(13, 2, 1), (19, 3, 2), (11, 1, 1)],
+         [(21, 1, 1), (24, 2, 0), (16, 3, 2), (22, 0, 3), (7, 1, 1)],
+     ]
++
++    # Fixed sets 0 and 1 win a tie only in these CTUs, and fixed set 15 only in one whose last luma
++    # row, in class 24, is not zero. They draw from a generator of their own, so that every other
++    # CTU keeps its statistics.
++    added = {3: [((15, 24), 3, 2)], 4: [(0, 3, 2)], 5: [(1, 2, 2)]}
++    added_rng = np.random.default_rng(24)
++
+     covered = [(set(), set()) for _ in range(3)]
+     index = 0x900
+     for number, ctus in enumerate(plan):
+@@ -799,17 +998,26 @@
          new_set = LumaSet(luma_set(23 if last_picture else 22 - number),
                            [palettes[comp][entry[comp]] for comp in range(2)])
          case.write_new_set(new_set)
@@ -320,10 +419,22 @@
 +            case.set_rates(picture_rates[number])
          case.commit(True)
 +        differences.append([])
++        ctus = ctus + added.get(number, [])
          for n, (luma_class, cb_entry, cr_entry) in enumerate(ctus):
++            source = added_rng if (luma_class, cb_entry, cr_entry) in added.get(number, []) else rng
              # Targets a little off the filters keep the row sums large, and low chroma levels
              # keep the exponents small, so the low bits of every cost move from row to row.
-@@ -810,6 +980,7 @@
+-            active = {luma_class: (st.nudge(rng, a[luma_class], 8), float(rng.uniform(4.0, 10.0))),
+-                      m.LUMA_CLASSES: (st.nudge(rng, palettes[0][cb_entry], 8), float(rng.uniform(5.0, 8.5))),
+-                      m.LUMA_CLASSES + 1: (st.nudge(rng, palettes[1][cr_entry], 8), float(rng.uniform(5.0, 8.5)))}
+-            slot = case.add_packet(st.sparse_ctu_stats(rng, active))
++            active = {c: (st.nudge(source, a[c], 8), float(source.uniform(4.0, 10.0)))
++                      for c in (luma_class if isinstance(luma_class, tuple) else (luma_class,))}
++            active[m.LUMA_CLASSES] = (st.nudge(source, palettes[0][cb_entry], 8), float(source.uniform(5.0, 8.5)))
++            active[m.LUMA_CLASSES + 1] = (st.nudge(source, palettes[1][cr_entry], 8), float(source.uniform(5.0, 8.5)))
++            case.rng = source
++            slot = case.add_packet(st.sparse_ctu_stats(source, active))
++            case.rng = rng
              case.send(slot, index, first=(n == 0), last=(n == len(ctus) - 1))
              groups = tie_coverage(case, covered)
              assert len(groups[0]) > 1, "luma CTU %d without a tie" % index
@@ -331,7 +442,7 @@
              index += 1
      case.settle()
      case.read_status()
-@@ -830,8 +1001,9 @@
+@@ -830,8 +1038,9 @@
          case.finish()
          case.write_files(CASES)
          kinds, lines = describe(case)
