@@ -325,7 +325,7 @@
  ====================================================================  =================================================
  
  Ties
-@@ -132,6 +145,117 @@
+@@ -132,6 +145,133 @@
  nonzero radix-4 digit that a position can take (+2 never occurs in the lowest) at each position,
  so that every lane's multiplier sees every digit.
  
@@ -419,6 +419,9 @@
 +                                                          first or final flag, so every cost stays 0.
 +3     25      ``g_lane[5]`` ``valid_a`` resets to 1       The lane runs one more cycle after a reset, on
 +                                                          stages that all hold zero.
++3     92      the picture opens at the end of a gather    A gather ends only while the sequencer waits
++              in any sequencer state                      for it in the gather state, having requested
++                                                          it, so the picture opens at the same edge.
 +3     98      the s3 clock gate does not open in reset    Every s3 register is read only with
 +                                                          ``s3_valid``, which has its own reset, and is
 +                                                          written before ``s3_valid`` rises again.
@@ -434,6 +437,19 @@
 +3     110     ``g_fixed_buffer[11]`` high half also       The high row of set 11 follows within the same
 +              loaded from the low row                     class and overwrites it before rows 8 to 12 of
 +                                                          that class are written.
++5     4       bit 290 of ``rate_terms`` resets to 1       The active terms are loaded from the commit
++                                                          when a picture's gather starts, before its
++                                                          first CTU, and RATE reads return the
++                                                          programmed terms, not the active ones.
++5     20      ``g_lane[10]`` ``first_p`` resets to 1      The stale flag only restarts the accumulator
++                                                          before the first term of the first row, which
++                                                          restarts it again.
++5     31      ``g_lane[0]`` ``cross_p`` resets to 1       As for mutant 20.
++5     93      ``g_lane[3]`` clock gate always open        As for seed 3, mutant 100.
++5     107     ``g_fixed_buffer[6]`` high half loaded      As for seed 3, mutant 110: every extra load
++              whenever set 6 is in the pipeline           comes after rows 8 to 12 of the class have
++                                                          been written, and the class's own high row is
++                                                          loaded again before them.
 +6     95      ``g_lane[2]`` ``valid_p`` stuck at 1        As for seed 3, mutant 100.
 +6     99      ``hold_valid`` resets to 1                  Each holding register drains once after a
 +                                                          reset, with a zero sum and coefficient and
