@@ -343,7 +343,17 @@
      case.mark("closed-window writes answer at once")
      case.write(m.NEW_LUMA_BASE + 16 * 3, 0x01020304, latency=16, expect=m.SLVERR)
      case.read(m.ADDR_RATE + 4 * 6, latency=16)
-@@ -672,6 +825,18 @@
+@@ -353,6 +506,9 @@
+     slot = case.ctu(first.luma, second.chroma[0], NOISE7)
+     case.send(slot, 20)
+     expect(case, luma=16)
++    # The CTU starts its picture only after the gather, so ERROR bit 2 is still clear during it
++    case.wait_gather_running()
++    case.poll(m.ADDR_ERROR, 0, m.ERR_FORCED, tries=1)
+ 
+     case.mark("picture 2 arrives while picture 1 is open: the missed update")
+     case.set_rates(rates(off=(0, 40)))
+@@ -672,6 +828,18 @@
      case.wait_gather_running()
      case.held_write_cfg_reset(m.FIXED_BASE + 16 * 40 + 4, 0x6B5A4938)
      case.settle()
@@ -362,7 +372,7 @@
      return case
  
  
-@@ -754,7 +919,34 @@
+@@ -754,7 +922,34 @@
      return groups
  
  
@@ -397,31 +407,33 @@
      case = Case("ties", 23)
      rng = case.rng
      case.check_id()
-@@ -790,6 +982,13 @@
+@@ -790,6 +985,14 @@
          [(13, 2, 1), (19, 3, 2), (11, 1, 1)],
          [(21, 1, 1), (24, 2, 0), (16, 3, 2), (22, 0, 3), (7, 1, 1)],
      ]
 +
-+    # Fixed sets 0 and 1 win a tie only in these CTUs, and fixed set 15 only in one whose last luma
-+    # row, in class 24, is not zero. They draw from a generator of their own, so that every other
-+    # CTU keeps its statistics.
-+    added = {3: [((15, 24), 3, 2)], 4: [(0, 3, 2)], 5: [(1, 2, 2)]}
-+    added_rng = np.random.default_rng(24)
++    # Fixed sets 0 and 1 win a tie only in these CTUs, and sets 12, 15 and 16 only in ones whose
++    # last luma row, in class 24, is not zero. They draw from generators of their own, seeded by
++    # the last field, so that every other CTU keeps its statistics.
++    added = {1: [((16, 24), 3, 2, 25)], 2: [((12, 24), 3, 2, 25)], 3: [((15, 24), 3, 2, 24)],
++             4: [(0, 3, 2, 24)], 5: [(1, 2, 2, 24)]}
++    generators = {}
 +
      covered = [(set(), set()) for _ in range(3)]
      index = 0x900
      for number, ctus in enumerate(plan):
-@@ -799,17 +998,26 @@
+@@ -799,17 +1002,26 @@
          new_set = LumaSet(luma_set(23 if last_picture else 22 - number),
                            [palettes[comp][entry[comp]] for comp in range(2)])
          case.write_new_set(new_set)
 +        if picture_rates:
 +            case.set_rates(picture_rates[number])
          case.commit(True)
+-        for n, (luma_class, cb_entry, cr_entry) in enumerate(ctus):
 +        differences.append([])
 +        ctus = ctus + added.get(number, [])
-         for n, (luma_class, cb_entry, cr_entry) in enumerate(ctus):
-+            source = added_rng if (luma_class, cb_entry, cr_entry) in added.get(number, []) else rng
++        for n, (luma_class, cb_entry, cr_entry, *seed) in enumerate(ctus):
++            source = generators.setdefault(seed[0], np.random.default_rng(seed[0])) if seed else rng
              # Targets a little off the filters keep the row sums large, and low chroma levels
              # keep the exponents small, so the low bits of every cost move from row to row.
 -            active = {luma_class: (st.nudge(rng, a[luma_class], 8), float(rng.uniform(4.0, 10.0))),
@@ -442,7 +454,7 @@
              index += 1
      case.settle()
      case.read_status()
-@@ -830,8 +1038,9 @@
+@@ -830,8 +1042,9 @@
          case.finish()
          case.write_files(CASES)
          kinds, lines = describe(case)

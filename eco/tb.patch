@@ -292,7 +292,7 @@
  ``+test=ring``                                                        eleven pictures back to back, a new set written
                                                                        while the previous picture runs, no new set
                                                                        after reset and in mid-stream, every stored
-@@ -74,7 +81,9 @@
+@@ -74,10 +81,13 @@
  ``+test=window``                                                      new set in the first picture after reset,
                                                                        commit while latched, closed-window writes
                                                                        answered at once (also during a gather), the
@@ -303,7 +303,11 @@
  ``+test=boundaries``                                                  each picture flag missing, ``stat_last`` early
                                                                        and late, a lone header, the missed update,
                                                                        a CTU starting a picture without its flag
-@@ -101,7 +110,11 @@
++                                                                      (ERROR bit 2 still clear during its gather)
+ ``+test=axi_traffic``                                                 unmapped and read-only addresses, strobes,
+                                                                       every RATE register read back after whole-word
+                                                                       writes and after writes with each strobe
+@@ -101,7 +111,11 @@
                                                                        single-word pass-through burst, a cfg reset
                                                                        while a fixed-filter write waits for a
                                                                        gather (the core still performs it, and a
@@ -316,7 +320,7 @@
  ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7``       each reset alone from a random start, all three
                                                                        together at their minimum, resets at every
                                                                        core cycle of a write and a read crossing to
-@@ -110,7 +123,7 @@
+@@ -110,7 +124,7 @@
                                                                        busy; prints ``FIGURE ctu_cycles``
  ``+test=ties``                                                        exact ties between candidates with equal
                                                                        filters, over eight pictures that fill the
@@ -325,7 +329,7 @@
  ====================================================================  =================================================
  
  Ties
-@@ -132,6 +145,133 @@
+@@ -132,6 +146,167 @@
  nonzero radix-4 digit that a position can take (+2 never occurs in the lowest) at each position,
  so that every lane's multiplier sees every digit.
  
@@ -334,10 +338,14 @@
 +first CTU of each picture, and of the closest later one, well inside the range, where most natural
 +CTUs saturate it.
 +
-+Fixed sets 0 and 1 lead a tie only in the second CTUs of pictures 4 and 5 (classes 0 and 1). These
-+two CTUs draw their statistics from a generator of their own, so every other CTU keeps the
-+statistics it had without them. Each is the only later CTU of its picture, so its gain is inside
-+the range too, and a cost error of set 0 or 1 in either direction changes its record.
++Pictures 1 to 5 each end with one more CTU. In pictures 4 and 5 it gives fixed sets 0 and 1 the
++only ties they lead (classes 0 and 1). In pictures 1 to 3 it has statistics in class 24 as well as
++in class 16, 12 or 15, so candidates 16, 12 and 15 lead a tie in a CTU whose last luma row is not
++zero. That row is the last before the lanes pause for the chroma rows, and a lane that stops a
++cycle early there loses the end of its row sum. These CTUs draw their statistics from generators
++of their own, so every other CTU keeps the statistics it had without them. Each is the only later
++CTU of its picture, so its gain is inside the range too, and a cost error of its winner in either
++direction changes its record.
 +
 +Luma cost gain
 +--------------
@@ -401,6 +409,21 @@
 +====  ======  ==========================================  ===============================================
 +seed  mutant  change                                      why no port shows it
 +====  ======  ==========================================  ===============================================
++1     12      the luma-set read strobe is high in every   The data register behind it is used only in
++              cycle after a reset                         the cycle after each intended read's data
++                                                          arrives, the cycle for which it is loaded in
++                                                          any case.
++1     101     ``g_lane[11]`` ``valid_a`` resets to 1      As for seed 3, mutant 25.
++1     110     ``g_lane[0]`` ``lane_active`` stuck at 1    As for seed 3, mutant 100.
++2     3       ``g_lane[2]`` ``valid_c`` resets to 1       As for seed 3, mutant 25.
++2     7       luma row writes ignore ``gathering``        Outside a gather ``write_step`` stays at 0
++                                                          after a reset or past the last luma row
++                                                          after a gather, so no row is issued.
++2     23      ``g_lane[9]`` ``valid_p`` resets to 1       As for seed 3, mutant 25.
++2     95      the class-map read strobe is high in every  As for seed 1, mutant 12.
++              cycle without a write
++2     106     ``g_fixed_buffer[13]`` high half also       As for seed 3, mutant 110.
++              loaded from the low row
 +3     3       ``g_lane[7]`` ``first_c`` loses its reset   The lane's gate opens during reset, so
 +                                                          ``first_c`` copies ``in_first``, which the
 +                                                          sequencer clears in the first reset cycle,
@@ -437,6 +460,21 @@
 +3     110     ``g_fixed_buffer[11]`` high half also       The high row of set 11 follows within the same
 +              loaded from the low row                     class and overwrites it before rows 8 to 12 of
 +                                                          that class are written.
++4     14      the class-map SRAM enabled in every cycle   It also reads the window's row while idle, and
++                                                          its data register follows, but that register
++                                                          is used only in the cycle after an intended
++                                                          read, when it holds the same row.
++4     16      one ``luma_read_valid`` stage resets to 1   The stale strobe only loads set buffer 0
++                                                          before the first gather, which loads that
++                                                          buffer again for every class before its rows
++                                                          are written.
++4     91      header beats and beats past 232 written to  They land in words 231 to 255 of the bank
++              the statistics store                        being filled, which hold no statistics and
++                                                          are never read.
++4     94      ``slot_base`` reloaded in every gather      The ring does not move during a gather, so
++              cycle but the first                         every reload gives the slot that the start
++                                                          would have loaded, and the first set read
++                                                          comes 11 steps after the start.
 +5     4       bit 290 of ``rate_terms`` resets to 1       The active terms are loaded from the commit
 +                                                          when a picture's gather starts, before its
 +                                                          first CTU, and RATE reads return the
