@@ -168,6 +168,49 @@ half of the die, about half of them neighbours that the router moved.
 .. image:: haarlem_alf_eco_after.png
    :alt: ECO layout with the added cells and the rerouted nets marked
 
+Other mutant draws
+------------------
+
+The sign-off command's own draw passes on the release patches, but other
+draws (``--seed``) left survivors, most of them in release 1.0 logic. r19
+drew seeds 1 to 6 on the patches of b3fc359, then the testbench patch gained
+a test for each survivor that a port can show, and the seeds with such
+survivors were drawn again. Figures are caught mutants out of 30 and of 20
+control mutants, as the check counts them:
+
+=======  ===============  ===============  ===============
+seed     before           after            bar
+=======  ===============  ===============  ===============
+own      27 and 19        27 and 19        26 and 14
+1        29 and 17        29 and 18
+2        26 and 18        not drawn again
+3        22 and 13        24 and 14
+4        25 and 18        27 and 18
+5        26 and 18        not drawn again
+6        28 and 17        30 and 18
+=======  ===============  ===============  ===============
+
+The new tests sit inside existing runs, so the bench keeps its twelve runs:
+
+* ``ties`` ends pictures 1 to 5 with one more CTU each, led by stored set
+  16 and fixed sets 12, 15, 0 and 1, so that a fault in those sets' rows or
+  in a bank's exponent shows in an in-range gain.
+* ``window`` reads ERROR after a RATE write that follows a read of the
+  closed window, so ERROR bit 3 set outside its own access is seen.
+* ``directed`` takes a waiting record in the cycle in which the next one is
+  pushed, which a dropped spare entry fails.
+* ``reset_cfg_fab`` drops a window write at the bus with a cfg reset and
+  then applies a core reset before the gather ends, twice, one core cycle
+  apart.
+* ``boundaries`` checks that ERROR bit 2 stays clear while the gather of a
+  CTU without its first-of-picture flag runs.
+
+31 survivors of these draws change nothing that a port can show,
+by reasoning on the RTL (lost resets on registers that a gated reset clears
+anyway, clock gates held open, reads whose data no one takes). Each is
+listed with its reason in the patched testbench README, section "Mutants
+that no port shows". These are arguments, not proofs.
+
 What was not checked
 --------------------
 
@@ -175,3 +218,13 @@ The timing models of release 1.1 were checked
 against the ECO layout, not against release 1.0's models. The ECO reroutes
 about 900 nets that it did not touch, because the router moves neighbours, so
 the release 1.1 GDS differs from release 1.0's on every routing layer.
+
+Of the other mutant draws, seed 4's mutant 26 (a bit of stored set 19's
+coefficient 12 held at 0) can be shown at the ports and has no test, because
+set 19 leads a tie only in pictures that already have a later CTU and a new
+CTU there would take that CTU's in-range gain away. Seed 5's mutant 28 (one
+holding register taking its component from the wrong tag stage) is
+undecided. Seeds 2 and 5 were not drawn again after the new tests (seed 2's
+mutant 27 was run alone on ``ties`` and fails it as intended), and seed 3
+stays under the bar at 24 of 30, with its twelve survivors (six of them
+control mutants) in the README table.
