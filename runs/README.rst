@@ -60,9 +60,9 @@ r17    4bf53e9    ECO sign-off,       +35.6     0.0       +5.0      n/a       0 
 r18    b3fc359    make signoff on a   +50.8     0.0       +4.8      624       0      1.0 and ECO: SIGNOFF PASS;    ``r14_eco_gain.rst``
                   clean checkout                                                     ECO +35.6 and +5.0 ps; own
                                                                                      checks 10 of 10 on both
-r19    aa5fb11    ECO mutants,        n/a       n/a       n/a       n/a       n/a    seeds 1, 3, 4, 6 after new    ``r14_eco_gain.rst``
-                  seeds 1 to 6                                                       tests: 29/18, 24/14, 27/18,
-                                                                                     30/18 of 30/20
+r19    aa5fb11    ECO mutants,        n/a       n/a       n/a       n/a       n/a    seeds 1 to 6 after new        ``r14_eco_gain.rst``
+                  seeds 1 to 6                                                       tests: 29, 27, 24, 27, 25,
+                                                                                     30 of 30 (bar 26)
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 The overflow column gives the gcell edges over the router's adjusted capacity

@@ -174,8 +174,8 @@ Other mutant draws
 The sign-off command's own draw passes on the release patches, but other
 draws (``--seed``) left survivors, most of them in release 1.0 logic. r19
 drew seeds 1 to 6 on the patches of b3fc359, then the testbench patch gained
-a test for each survivor that a port can show, and the seeds with such
-survivors were drawn again. Figures are caught mutants out of 30 and of 20
+a test for each survivor that a port can show, and every seed was drawn
+again on the patches of aa5fb11. Figures are caught mutants out of 30 and of 20
 control mutants, as the check counts them:
 
 =======  ===============  ===============  ===============
@@ -183,10 +183,10 @@ seed     before           after            bar
 =======  ===============  ===============  ===============
 own      27 and 19        27 and 19        26 and 14
 1        29 and 17        29 and 18
-2        26 and 18        not drawn again
+2        26 and 18        27 and 18
 3        22 and 13        24 and 14
 4        25 and 18        27 and 18
-5        26 and 18        not drawn again
+5        26 and 18        25 and 18
 6        28 and 17        30 and 18
 =======  ===============  ===============  ===============
 
@@ -224,7 +224,9 @@ coefficient 12 held at 0) can be shown at the ports and has no test, because
 set 19 leads a tie only in pictures that already have a later CTU and a new
 CTU there would take that CTU's in-range gain away. Seed 5's mutant 28 (one
 holding register taking its component from the wrong tag stage) is
-undecided. Seeds 2 and 5 were not drawn again after the new tests (seed 2's
-mutant 27 was run alone on ``ties`` and fails it as intended), and seed 3
-stays under the bar at 24 of 30, with its twelve survivors (six of them
+undecided. Seed 5's mutant 16 (a read of a RATE register taken as a write)
+was proved equivalent in the first draw, but its proof did not finish in the
+second, which ran beside a sign-off run, so it counts as a survivor there
+and seed 5 reads 25 of 30, under the bar. Seed 3 also stays under the bar
+at 24 of 30, with its twelve survivors (six of them
 control mutants) in the README table.
