@@ -63,6 +63,9 @@ r18    b3fc359    make signoff on a   +50.8     0.0       +4.8      624       0 
 r19    aa5fb11    ECO mutants,        n/a       n/a       n/a       n/a       n/a    seeds 1 to 6 after new        ``r14_eco_gain.rst``
                   seeds 1 to 6                                                       tests: 29, 27, 24, 27, 25,
                                                                                      30 of 30 (bar 26)
+r20    aa5fb11    make signoff on a   +50.8     0.0       +4.8      624       0      1.0 and ECO: SIGNOFF PASS;    ``r14_eco_gain.rst``
+                  clean checkout                                                     same layouts as r18; own
+                                                                                     checks 10 of 10 on both
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 The overflow column gives the gcell edges over the router's adjusted capacity

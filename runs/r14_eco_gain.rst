@@ -129,9 +129,22 @@ The ECO's goals check passed all eight items, the bench figure (9,496
 cycles) among them, and its figures equal r17's in every row of the table
 below. The lock check had nothing to compare in the clean clone.
 
+The sign-off command's release run of the ECO configuration (``--release``)
+on r18's build also gave SIGNOFF PASS.
+
+r20 repeated ``make signoff`` on a clean clone of aa5fb11, which adds the
+bench tests described under Other mutant draws, in 4,937 s. Both layouts came out with the
+same DEF as in r18, both sign-off runs gave SIGNOFF PASS (28 and 29
+passed), the own checks passed 10 of 10 and the views check passed on both,
+and the figures below are unchanged. The bench's twelve runs took 28.2 s on
+the patched RTL and stayed at 9,496 cycles a CTU. The mutant check's
+verdicts are not exactly repeatable between runs on the same sources: release
+1.0's control draw read 19 of 20 in r18 and 20 of 20 in r20, because the
+analysis that sets mutant 108 aside finished in r20 only.
+
 ===============================  ===============  ===============  ===========
-figure (sign-off unless named)   release 1.0      r15b (ECO)       r17, r18 (ECO)
-                                 (r15, r18)
+figure (sign-off unless named)   release 1.0      r15b (ECO)       r17, r18, r20
+                                 (r15, r18, r20)                   (ECO)
 ===============================  ===============  ===============  ===========
 setup, func SS                   +50.8 ps         +32.8 ps         +35.6 ps
 setup, func TT / FF              +195.0 /         +161.6 /         +162.5 /
