@@ -184,3 +184,11 @@ runs/$(DESIGN)_eco_before.png: $(ECO_BEFORE_PICTURE)
 	cp $< $@
 runs/$(DESIGN)_eco_after.png: $(ECO_AFTER_PICTURE)
 	cp $< $@
+
+# Release 1.1 function checks, run by CI: the patched model's own tests, then the
+# sign-off command's design, bench, coverage and mutant checks on the patched copy
+.PHONY: eco_function_checks
+eco_function_checks: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && $(PYTHON) model/test_model.py
+	signoff run signoff/haarlem_alf_eco.toml -D eco_build=$(ECO_BUILD) \
+		--only design,bench,coverage,mutants --out build/ci/eco_function

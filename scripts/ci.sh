@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off, the 8-lane bench, the model, the layout through
+# Landing checks: function sign-off of both releases, the 8-lane bench, the model, the layout through
 # detailed placement with its checks, equivalence and the early sign-off run
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -8,6 +8,7 @@ mkdir -p build/ci
 steps=(
   "model_checks"
   "function_checks"
+  "eco_function_checks"
   "lanes8_bench"
   "place"
   "check_placement"
