@@ -140,7 +140,8 @@ and the figures below are unchanged. The bench's twelve runs took 28.2 s on
 the patched RTL and stayed at 9,496 cycles a CTU. The mutant check's
 verdicts are not exactly repeatable between runs on the same sources: release
 1.0's control draw read 19 of 20 in r18 and 20 of 20 in r20, because the
-analysis that sets mutant 108 aside finished in r20 only.
+analysis that sets mutant 108 aside finished in r20 only. The release run of
+the ECO configuration on r20's build gave SIGNOFF PASS as well.
 
 ===============================  ===============  ===============  ===========
 figure (sign-off unless named)   release 1.0      r15b (ECO)       r17, r18, r20
