@@ -560,3 +560,129 @@ all together at their minimum length, and the sustained workload that prints
 the throughput figure and gives the activity for power. The RTL asserts the
 8-cycle decision bound and that no holding register is overwritten before it
 drains, and the testbench asserts the two-cycle pass-through latency.
+
+8K60 grade
+----------
+
+Release 1.2 is a speed grade of release 1.1 for an encoder that runs one
+engine at 8K and 60 pictures a second. It has release 1.1's function, RTL and
+register map, the same ten SRAMs, the same outline and the same pins, so a
+chip floorplan built for release 1.1 takes it unchanged. Only the layout is
+new: it is synthesized again from release 1.1's RTL and closed at a core
+period of 855 ps (1.17 GHz) at SS, 0.63 V and 100 C. Releases 1.0 and 1.1 keep
+their layouts.
+
+Throughput
+~~~~~~~~~~
+
+An 8K picture (7680 x 4320) holds 60 x 34 = 2,040 CTUs of 128x128, the last
+row cut short. At 60 pictures a second one engine decides 122,400 CTUs a
+second:
+
+============================  ==========================================  ==========
+quantity                      derivation                                  value
+============================  ==========================================  ==========
+CTUs a second                 2,040 x 60                                  122,400
+cycles a CTU at 855 ps        1 / (0.855 ns x 122,400), rounded down      9,555
+sustained workload            measured by the testbench (r20)             9,496
+back to back                  2 x 25 x 182 + 4 + 2 x 56                   9,216
+margin                        9,555 - 9,496                               59 cycles
+============================  ==========================================  ==========
+
+The function already meets 8K60 at 12 lanes, so the grade changes the clock
+and nothing in the pipeline or the lane count. The margin is 0.6%, so any RTL
+change that closure needs must keep the workload's figure within 9,555.
+
+Clocks
+~~~~~~
+
+=========  ========  ========================================================
+clock      period    change from release 1.1
+=========  ========  ========================================================
+core_clk   855 ps    88 ps shorter
+cfg_clk    1,710 ps  still core_clk divided by two, rising edges aligned
+fab_clk    1,250 ps  none
+=========  ========  ========================================================
+
+Uncertainty (28, 57 and 38 ps setup, 8 ps hold), derates and the 5.0 ns shift
+clocks are release 1.0's. The decision bound of 8 core cycles from the last
+Cr cost update to the record's entry into the output buffer is 6.84 ns at the
+grade's clock, against 7.54 ns in release 1.1. The bound is counted in cycles,
+so it holds as before.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay as they are in the interface specification (statistics
+380 ps, decision 470 ps, AXI4-Lite 1,040 ps, pass-through 560 ps). A budget is
+the time that the outside takes, and the outside does not get faster: the
+pins, the top-level wire to them and the neighbouring blocks' registers stay
+where they are. A budget scaled with the period would give the top less time
+than it has now. The whole 88 ps therefore comes out of the block's side:
+
+==========  ======  ===============  ===============  =========================
+interface   budget  block's side in  block's side in  block's side less 28 ps
+                    release 1.1      the grade        of uncertainty
+==========  ======  ===============  ===============  =========================
+stat_*      380 ps  563 ps           475 ps           447 ps
+dec_*       470 ps  473 ps           385 ps           357 ps
+axi_*       1,040   846 ps           670 ps           613 ps (57 ps on cfg_clk)
+pt_*        560 ps  690 ps           690 ps           652 ps (38 ps on fab_clk)
+==========  ======  ===============  ===============  =========================
+
+The budgets count from the mean clock arrival at the registers of the port's
+clock. The grade's clock tree is new, so its mean arrival differs from release
+1.1's, and the integration notes give the grade's own figure at SS, TT and FF
+for the top to balance to.
+
+Power
+~~~~~
+
+Dynamic power grows with the clock. The SRAM powers for the static drop are
+scaled by 943 / 855 = 1.103, to 4.42 mW for a 256x256, 2.76 mW for a 256x128
+and 1.10 mW for a 128x64. Release 1.1 read 2.08% and 1.94% of drop on its
+rails (r06, same grid), so the grade is expected near 2.3% against the 2.5%
+limit, with the grid unchanged.
+
+What stays
+~~~~~~~~~~
+
+* Outline (285.12 x 144.72 um), SRAM row, pass-through band and fences, pin
+  sides, pin order and pin places, and the power grid.
+* 24 scan chains stitched by the same rules, lockup latches between domains.
+* The register map, the interface and the function, bit for bit, with the
+  testbench, its cases and the reference model as they stand for release 1.1.
+* The own targets: core skew at most 80 ps and insertion at most 350 ps at SS,
+  SLVT at most 28% of cells, at least 90% of trunk wire on M6 and M7, no shape
+  on a reserved track and no padding violation.
+* The ID register reads release 1.1's value, because the RTL is release 1.1's.
+
+Closure
+~~~~~~~
+
+Release 1.1's layout met 943 ps with 35.6 ps to spare (r20). Scaled to 855 ps
+without any change, about 52 ps would be missing on its worst path. The grade
+is synthesized for its own clock and placed from the start, and four known
+causes are fixed in its flow, each measured at global placement and at
+sign-off:
+
+1. The ``u_cost`` and ``u_cand_table`` clock gates stack at their registers'
+   common centre, which made the worst global-route hot spot of release 1.0
+   (44 edges over capacity in one 5.7 um bin). The grade's placement keeps a
+   padding of empty sites around every clock gate, so the gates spread among
+   their registers.
+2. Hold repair turned shared input port buffers into delay cells
+   (``stat_valid`` lost 58 ps of setup to one). The grade keeps the buffers of
+   input ports with more than one load out of hold repair, so the delay goes
+   to the failing load alone.
+3. Release 1.1 used SLVT for 2% of its cells. The grade lets setup repair
+   swap thresholds on the critical paths, within the 28% cap.
+4. Three paths are short at 855 ps: ``stat_valid`` into the ingest's ready
+   register (+50.8 ps at 943 ps, 58 ps of it lost to the delay cell of item
+   2), ``dec_ready`` into the output buffer's clock gate (+88.2 ps) and the
+   gain's saturation compare in ``u_decision``, from ``running_min`` through
+   the 64-bit compare (+35.6 ps in the ECO). The record enters its buffer 4
+   cycles after the last Cr cost update, so the 8-cycle bound leaves room for
+   one more register stage on the compare if placement does not close it.
+   Such a stage would be a patch on release 1.1's RTL, proved equivalent in
+   its sequence by the testbench and the mutant check as release 1.1 was.
