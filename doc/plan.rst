@@ -566,11 +566,12 @@ drains, and the testbench asserts the two-cycle pass-through latency.
 
 Release 1.2 is a speed grade of release 1.1 for an encoder that runs one
 engine at 8K and 60 pictures a second. It has release 1.1's function, RTL and
-register map, the same ten SRAMs, the same outline and the same pins, so a
-chip floorplan built for release 1.1 takes it unchanged. Only the layout is
-new: it is synthesized again from release 1.1's RTL and closed at a core
-period of 855 ps (1.17 GHz) at SS, 0.63 V and 100 C. Releases 1.0 and 1.1 keep
-their layouts.
+register map, the same ten SRAMs, the same outline and the same pins, so it
+drops into release 1.1's place in the chip floorplan and its wires. The clock
+tree is new, so the top balances its clock to the grade's own arrival (see
+Port budgets below). The layout is synthesized again from release 1.1's RTL
+and closed at a core period of 855 ps (1.17 GHz) at SS, 0.63 V and 100 C.
+Releases 1.0 and 1.1 keep their layouts.
 
 Throughput
 ~~~~~~~~~~
@@ -618,7 +619,8 @@ The port budgets stay as they are in the interface specification (statistics
 the time that the outside takes, and the outside does not get faster: the
 pins, the top-level wire to them and the neighbouring blocks' registers stay
 where they are. A budget scaled with the period would give the top less time
-than it has now. The whole 88 ps therefore comes out of the block's side:
+than it has now. The whole cut in period therefore comes out of the block's
+side, 88 ps on core_clk and 176 ps on cfg_clk, whose period is twice as long:
 
 ==========  ======  ===============  ===============  =========================
 interface   budget  block's side in  block's side in  block's side less 28 ps
@@ -631,9 +633,15 @@ pt_*        560 ps  690 ps           690 ps           652 ps (38 ps on fab_clk)
 ==========  ======  ===============  ===============  =========================
 
 The budgets count from the mean clock arrival at the registers of the port's
-clock. The grade's clock tree is new, so its mean arrival differs from release
-1.1's, and the integration notes give the grade's own figure at SS, TT and FF
-for the top to balance to.
+clock, while each path is timed at its own register. A capture register whose
+clock comes early, or a launch register whose clock comes late, has less than
+the table gives (release 1.0's earliest core register was 32 ps before the
+mean at SS). The sign-off command checks skew at the port registers, and the
+flow reports the offset of the registers on the named paths below.
+
+The grade's clock tree is new, so its mean arrival differs from release 1.1's,
+and the integration notes give the grade's own figure at SS, TT and FF, taken
+from the grade's hand-off views, for the top to balance to.
 
 Power
 ~~~~~
@@ -641,8 +649,10 @@ Power
 Dynamic power grows with the clock. The SRAM powers for the static drop are
 scaled by 943 / 855 = 1.103, to 4.42 mW for a 256x256, 2.76 mW for a 256x128
 and 1.10 mW for a 128x64. Release 1.1 read 2.08% and 1.94% of drop on its
-rails (r06, same grid), so the grade is expected near 2.3% against the 2.5%
-limit, with the grid unchanged.
+rails (r06, same grid) at 72.8 mW on the workload. Scaled by the clock alone
+that is about 2.3% at some 80 mW, and 2.5% allows about 87 mW in the same
+pattern of current, so closure has about 7 mW for the cells it adds and for
+SLVT leakage. The grid stays as it is unless the grade's drop says otherwise.
 
 What stays
 ~~~~~~~~~~
@@ -668,15 +678,18 @@ sign-off:
 
 1. The ``u_cost`` and ``u_cand_table`` clock gates stack at their registers'
    common centre, which made the worst global-route hot spot of release 1.0
-   (44 edges over capacity in one 5.7 um bin). The grade's placement keeps a
-   padding of empty sites around every clock gate, so the gates spread among
-   their registers.
+   (44 edges over capacity in one 5.7 um bin). Padding of a few sites would
+   not move them out of that bin, because the placer still pulls each gate to
+   the middle of its registers. The grade's tree builder instead copies a gate
+   for each group of nearby registers, so the copies stand among them.
 2. Hold repair turned shared input port buffers into delay cells
    (``stat_valid`` lost 58 ps of setup to one). The grade keeps the buffers of
    input ports with more than one load out of hold repair, so the delay goes
    to the failing load alone.
 3. Release 1.1 used SLVT for 2% of its cells. The grade lets setup repair
-   swap thresholds on the critical paths, within the 28% cap.
+   swap thresholds on the critical paths, within the 28% cap, which the flow
+   counts after every repair. Hold repair runs after each setup repair, so a
+   register made faster by a swap gets its hold checked again.
 4. Three paths are short at 855 ps: ``stat_valid`` into the ingest's ready
    register (+50.8 ps at 943 ps, 58 ps of it lost to the delay cell of item
    2), ``dec_ready`` into the output buffer's clock gate (+88.2 ps) and the
@@ -684,5 +697,21 @@ sign-off:
    the 64-bit compare (+35.6 ps in the ECO). The record enters its buffer 4
    cycles after the last Cr cost update, so the 8-cycle bound leaves room for
    one more register stage on the compare if placement does not close it.
-   Such a stage would be a patch on release 1.1's RTL, proved equivalent in
-   its sequence by the testbench and the mutant check as release 1.1 was.
+   The flag feeds only the record, not ``running_min``, so a stage there is in
+   no loop. Such a stage would be a patch on release 1.1's RTL. The locked
+   testbench checks every record against the reference model at the ports,
+   the RTL asserts the 8-cycle bound, and the sign-off command proves the
+   grade's netlist against the patched RTL and runs the mutant check on it.
+   The ID register would still read release 1.1's value.
+
+``dec_ready`` had 88.2 ps at 943 ps, so it has almost nothing left at 855 ps
+and none of the fixes above is aimed at it. Its capture point is the enable of
+the output buffer's clock gate, whose clock pin is ahead of the registers by
+the subtree below it. It is read at global placement and after the tree, and
+if it misses there, the gate's place and the depth of its subtree are the
+first things to change.
+
+The screen above took 88 ps off release 1.1's slacks. It is not used to find
+further short paths, because cfg_clk paths lose 176 ps. The grade is
+synthesized and placed at its own clocks, so every endpoint is timed at 855,
+1,710 and 1,250 ps from the first placement on.
