@@ -54,7 +54,12 @@ GDS_CELLS := $(foreach vt,L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 RTL_SOURCES = $(shell test -f $(RTL_FILES) && sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_FILES) | tr -s ' \t' '\n\n' | grep -v -e '^[-+]' -e '^$$')
 SDC_SOURCES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl $(wildcard tools/hooks/*.tcl)
+# A speed grade adds the settings of its own folder (FLOW_GRADE, set by its make include)
+FLOW_GRADE ?=
+export FLOW_GRADE
+GRADE_SETTINGS := $(if $(FLOW_GRADE),$(wildcard flow/settings/$(FLOW_GRADE)/*.tcl))
+FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/repair.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl \
+	$(GRADE_SETTINGS) $(wildcard tools/hooks/*.tcl)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
 .PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place picture \
@@ -346,6 +351,7 @@ FORCE:
 include scripts/ci.mk
 include scripts/signoff/own_checks.mk
 include eco/eco.mk
+include grade/8k60.mk
 
 # Sign-off: release 1.0's layout and the release 1.1 ECO on it, each to GDS and views,
 # then the sign-off command on both configurations, the own checks and the views against

@@ -58,7 +58,7 @@ flow_stop_on_failure cts
 # Trees
 # The trunk rule is given below, net by net, so the builder adds none of its own.
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
-    -max_skew $cts(max_skew) -apply_ndr none -no_gate_clones
+    -max_skew $cts(max_skew) -apply_ndr none {*}[clock_gate_options]
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own. Its feed, among the nets that drive the leaf

@@ -21,7 +21,7 @@ report_timing_summary cts_repair_before
 repair_design
 repair_timing -setup -setup_margin $cts(setup_margin)
 unset_dont_use $cts(hold_cells)
-repair_hold $cts(hold_margin) $cts(hold_buffer_percent)
+repair_hold_at_loads $cts(hold_margin) $cts(hold_buffer_percent)
 set_dont_use $cts(hold_cells)
 
 # Legalization

@@ -51,7 +51,7 @@ for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $route(setup_margin)
     unset_dont_use $cts(hold_cells)
-    repair_hold $route(hold_margin) $cts(hold_buffer_percent)
+    repair_hold_at_loads $route(hold_margin) $cts(hold_buffer_percent)
     set_dont_use $cts(hold_cells)
     detailed_placement
     set touched {}

@@ -35,6 +35,14 @@ set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
 set rows [expr {round(sqrt($core_area / $floorplan(aspect)) / $kit(row_height))}]
 set core_height [expr {$rows * $kit(row_height)}]
 set sites [expr {round($floorplan(aspect) * $core_height / $kit(site_width))}]
+
+# Fixed outline
+# A grade that must drop into release 1.0's place takes its rows and sites as given.
+if {[info exists floorplan(core_rows)]} {
+    set rows $floorplan(core_rows)
+    set core_height [expr {$rows * $kit(row_height)}]
+    set sites $floorplan(core_sites)
+}
 set core_width [expr {$sites * $kit(site_width)}]
 set margin $floorplan(core_margin)
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.3f" \

@@ -31,7 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 unset_dont_use $cts(hold_cells)
-repair_hold $route(hold_margin) $cts(hold_buffer_percent)
+repair_hold_at_loads $route(hold_margin) $cts(hold_buffer_percent)
 set_dont_use $cts(hold_cells)
 detailed_placement
 check_placement -verbose

@@ -93,6 +93,10 @@ source [file join [file dirname [file normalize [info script]]] .. tools hooks n
 # notes, since the option for it is the router's own.
 source [file join [file dirname [file normalize [info script]]] .. tools hooks hold_repair.tcl]
 
+# Copies of clock gates in the tree builder are chosen by a hook kept with the tool notes,
+# since the options for them are the router's own.
+source [file join [file dirname [file normalize [info script]]] .. tools hooks clock_gate_copies.tcl]
+
 proc keep_clock_layers {} {
     global rules
     set nets {trunk {} leaf {}}

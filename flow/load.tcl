@@ -9,6 +9,15 @@ foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
     source $settings
 }
 
+# Grade settings
+# A speed grade builds with release 1.0's settings and overrides, stage by stage, those
+# of its own folder.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    foreach settings [lsort [glob [file dirname [info script]]/settings/$::env(FLOW_GRADE)/*.tcl]] {
+        source $settings
+    }
+}
+
 # Libraries
 # Placement is judged at SS, 0.63 V and 100 C alone. From the clock tree on, a stage sets
 # flow_corners to {slow fast} before it sources this file, and a view is written with one
@@ -52,3 +61,4 @@ proc set_wire_estimates {} {
 }
 
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/repair.tcl

@@ -1,0 +1,29 @@
+# Release 1.2: the 8K60 grade, release 1.1's patched RTL synthesized again and laid out
+# at 855 ps in release 1.0's outline, in a build folder of its own
+
+GRADE := 8k60
+GRADE_BUILD := build/8k60
+GRADE_SDC_SOURCES := $(wildcard constraints/*.sdc constraints/$(GRADE)/*.sdc)
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRADE) \
+	RTL_FILES=$(ECO_SRC)/rtl/files.f SDC_SOURCES="$(GRADE_SDC_SOURCES)" \
+	FLOW_SDC=constraints/$(GRADE)/flow.sdc VIEWS_SDC=constraints/$(GRADE)/func.sdc \
+	OWN_CHECKS_DIR=$(GRADE_BUILD)/own_checks
+
+.PHONY: grade_synth grade_place grade_route grade_final grade_views grade_own_checks grade_views_check \
+	grade_clock_latency grade_pictures
+grade_synth: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) synth
+grade_place: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) place picture
+grade_route: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) global_route
+grade_final: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) final
+grade_views: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) views
+grade_own_checks: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) own_checks
+grade_views_check: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) views_check
+grade_clock_latency: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) clock_latency
