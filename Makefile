@@ -344,6 +344,19 @@ hold_classes: $(RESULTS)/7_1_scan_order.odb $(RESULTS)/12_finish.odb
 	HOLD_DATABASE=$(RESULTS)/12_finish.odb HOLD_SPEF=$(FINAL)/$(DESIGN)_fast.spef \
 		HOLD_REPORT=$(REPORTS)/hold_classes_final.txt $(PNR_RUN) scripts/hold_classes.tcl
 
+# Slack of the paths that the 8K60 grade's closure names, at global placement, after global
+# routing and on the final layout's extraction, at SS
+NAMED_PATH_STAGES := 4_global_place 9_global_route 12_finish
+.PHONY: named_paths
+named_paths: $(RESULTS)/12_finish.odb
+	@for stage in $(NAMED_PATH_STAGES); do \
+		spef=$$([ $$stage = 12_finish ] && echo $(abspath $(FINAL))/$(DESIGN)_slow.spef); \
+		PATHS_STAGE=$$stage PATHS_SPEF=$$spef PATHS_REPORT=$(abspath $(REPORTS))/named_paths_$$stage.rpt \
+			$(PNR_RUN) scripts/named_paths.tcl > $(LOGS)/named_paths_$$stage.log 2>&1 \
+			|| { tail -n 3 $(LOGS)/named_paths_$$stage.log; exit 1; }; \
+		echo "$$stage:"; cat $(REPORTS)/named_paths_$$stage.rpt; \
+	done
+
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS) $(PICTURE) $(FINAL) $(VIEWS)
 
@@ -353,19 +366,23 @@ include scripts/signoff/own_checks.mk
 include eco/eco.mk
 include grade/8k60.mk
 
-# Sign-off: release 1.0's layout and the release 1.1 ECO on it, each to GDS and views,
-# then the sign-off command on both configurations, the own checks and the views against
-# the block on both layouts; each always runs, and any one failing fails the target. The
-# two sign-off runs go one after the other, because side by side they came near the
-# machine's 48 GB and one was killed when other jobs shared it.
+# Sign-off: release 1.0's layout, the release 1.1 ECO on it and the 8K60 grade, each to GDS
+# and views, then the sign-off command on the three configurations, the own checks and the
+# views against the block on the three layouts; each always runs, and any one failing fails
+# the target. The sign-off runs go one after the other, because two side by side came near
+# the machine's 48 GB and one was killed when other jobs shared it.
 .PHONY: signoff
-signoff: final views eco_final eco_views
+signoff: final views eco_final eco_views grade_final grade_views
 	status=0; \
 	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
 		--out build/signoff/haarlem_alf-eco || status=1; \
+	signoff run signoff/haarlem_alf_8k60.toml -D eco_build=$(ECO_BUILD) -D grade_build=$(GRADE_BUILD) \
+		--out build/signoff/haarlem_alf-8k60 || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
+	$(MAKE) --no-print-directory grade_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \
 	$(MAKE) --no-print-directory eco_views_check || status=1; \
+	$(MAKE) --no-print-directory grade_views_check || status=1; \
 	exit $$status

@@ -38,8 +38,78 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: $port_buffers port buffers, $fenced of them in the pass-through fences"
+if {[info exists cts(keep_port_buffers)] && $cts(keep_port_buffers)} {
+    keep_port_buffers
+}
 detailed_placement
 check_placement -verbose
+
+# Clock gate copies
+# Where the settings ask for it, a gate of the listed units whose registers spread
+# wider than the copy span is copied, and its registers are shared out among the copies
+# in equal groups along their longer side. Each copy takes the gate's clock, enable and
+# scan enable, and stands at the middle of its group, so the units' gates no longer
+# stack at one spot.
+if {[info exists cts(gate_copy_units)]} {
+    set copies 0
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set listed 0
+        foreach pattern $cts(gate_copy_units) {
+            if {[string match $pattern $name]} { set listed 1 }
+        }
+        if {!$listed} continue
+        set output [$inst findITerm GCLK]
+        set sinks {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+        set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+        set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+        set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set groups [expr {int(ceil(max($width, $height) / $cts(gate_copy_span)))}]
+        set groups [expr {min($groups, [llength $sinks] / $cts(gate_copy_min_sinks))}]
+        if {$groups < 2} continue
+        incr gates
+        set sinks [lsort -real -index $axis $sinks]
+        set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            if {[llength $members] == 0} continue
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+            if {$group == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block [$inst getMaster] ${name}_copy$group]
+                foreach pin {CLK ENA SE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block [[$output getNet] getName]_copy$group]
+                [$gate findITerm GCLK] connect $net
+                foreach member $members {
+                    set iterm [lindex $member 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    puts "cts: $copies clock gate copies for $gates gates"
+}
 
 # SRAM clock pins off
 set sram_pins {}

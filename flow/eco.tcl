@@ -42,6 +42,34 @@ proc cell_state {} {
 extract_corners 11_eco_start
 report_timing_summary eco_before
 
+# Threshold swap by slack
+# Where the settings give a slack, every LVT logic cell on a setup path under it at SS
+# becomes its SLVT twin of the same footprint, which needs no new wires. Registers, clock
+# gates, latches and the cells of hold repair keep their threshold, so the hold of the
+# scan hops stays as repaired, and the rounds below repair any hold that the faster cells
+# took.
+if {[info exists route(vt_swap_slack)]} {
+    set swapped {}
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $route(vt_swap_slack) \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+            if {$inst eq "NULL"} continue
+            set master [$inst getMaster]
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG|HB)} [$master getName]] || [string match hold* [$inst getName]]
+                || ![string match *_ASAP7_75t_L [$master getName]]} continue
+            set twin [[ord::get_db] findMaster [string range [$master getName] 0 end-1]SL]
+            if {$twin eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+            $inst swapMaster $twin
+            dict set swapped [$inst getName] 1
+        }
+    }
+    puts "eco: [dict size $swapped] cells to SLVT on [llength $paths] paths under $route(vt_swap_slack) ps"
+    extract_corners 11_eco_swapped
+    report_timing_summary eco_swapped
+}
+
 # Rounds
 # Each round repairs on the extracted wires, legalizes, drops the wires of every net that
 # touches a new, moved or resized cell, and routes those nets again.

@@ -97,6 +97,10 @@ source [file join [file dirname [file normalize [info script]]] .. tools hooks h
 # since the options for them are the router's own.
 source [file join [file dirname [file normalize [info script]]] .. tools hooks clock_gate_copies.tcl]
 
+# Port buffers are kept through repair by a hook kept with the tool notes, since the
+# setting for it is the router's own.
+source [file join [file dirname [file normalize [info script]]] .. tools hooks port_buffers.tcl]
+
 proc keep_clock_layers {} {
     global rules
     set nets {trunk {} leaf {}}

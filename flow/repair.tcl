@@ -1,27 +1,22 @@
 # Hold repair that leaves shared input port buffers alone
 
-# A port buffer with several loads sits on the setup path of each of them, so a delay
-# cell there slows every path to fix one (stat_valid lost 58 ps that way in release
-# 1.0). Where the settings ask for it, such buffers are kept out of hold repair, which
-# then pads the failing load alone.
+# A port buffer whose fanout reaches several registers sits on the setup path of each of
+# them, so a delay cell there slows every path to fix one (stat_valid lost 58 ps that way
+# in release 1.0, through one shared AND gate to 17 registers). Where the settings ask for
+# it, such buffers are kept out of hold repair, which then pads the failing load alone.
 proc shared_port_buffers {} {
+    global cts
     set buffers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $cts(clocks)} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
         set iterms [$net getITerms]
         if {[llength $iterms] != 1} continue
         set inst [[lindex $iterms 0] getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} { incr loads }
-            }
-        }
-        if {$loads > 1} {
+        set ends [get_fanout -from [get_ports [$bterm getName]] -endpoints_only -flat]
+        if {[llength $ends] > 1} {
             lappend buffers [$inst getName]
         }
     }

@@ -9,7 +9,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRAD
 	FLOW_SDC=constraints/$(GRADE)/flow.sdc VIEWS_SDC=constraints/$(GRADE)/func.sdc \
 	OWN_CHECKS_DIR=$(GRADE_BUILD)/own_checks
 
-.PHONY: grade_synth grade_place grade_route grade_final grade_views grade_own_checks grade_views_check \
+.PHONY: grade_synth grade_place grade_route grade_final grade_views grade_own_checks grade_views_check grade_named_paths \
 	grade_clock_latency grade_pictures
 grade_synth: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) synth
@@ -27,3 +27,13 @@ grade_views_check: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) views_check
 grade_clock_latency: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) clock_latency
+grade_named_paths: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) named_paths
+
+# Pictures of the grade's final layout, its clock trees and its congestion, for runs/
+GRADE_PICTURES := $(foreach view,final clock_trees congestion,runs/$(DESIGN)_$(GRADE)_$(view).png)
+grade_pictures: $(GRADE_PICTURES)
+$(GRADE_BUILD)/$(DESIGN)_%.png: $(ECO_SRC)/design.json FORCE
+	$(GRADE_MAKE) $@
+runs/$(DESIGN)_$(GRADE)_%.png: $(GRADE_BUILD)/$(DESIGN)_%.png
+	cp $< $@

@@ -31,19 +31,25 @@ if {[info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne ""} {
 set paths [list \
     stat_valid_to_ready [list -from [get_ports stat_valid] -to [get_cells u_stat_ingest.ready*]] \
     dec_ready [list -from [get_ports dec_ready]] \
-    gain_compare [list -to [get_cells {u_decision.g_result?0?.g_gain.luma_gain_over_q*}]] \
-    worst {}]
+    gain_compare [list -to [get_cells {u_decision.g_result?0?.g_gain.over_q*}]]]
 set channel [open $::env(PATHS_REPORT) w]
 foreach {name arguments} $paths {
-    set path [lindex [find_timing_paths {*}$arguments -path_delay max -group_path_count 1] 0]
+    set path [lindex [find_timing_paths {*}$arguments -path_delay max -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
         close $channel
         error "named_paths: no path for $name"
     }
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    set slack [get_property $path slack]
     set end [get_full_name [get_property $path endpoint]]
-    puts $channel [format "%-20s %8.1f ps  %s" $name $slack $end]
-    puts [format "named_paths: %-20s %8.1f ps  %s" $name $slack $end]
+
+    # Capture clock against the registers' mean, once the tree stands
+    set offset ""
+    if {$clock_built} {
+        set arrival [get_property [get_property $path endpoint_clock_pin] arrival_max_rise]
+        set offset [format "clock %+.1f ps from the mean" [expr {$arrival - [mean_clock_arrival core_clk]}]]
+    }
+    puts $channel [format "%-20s %8.1f ps  %s  %s" $name $slack $end $offset]
+    puts [format "named_paths: %-20s %8.1f ps  %s  %s" $name $slack $end $offset]
 }
 close $channel
 foreach {name arguments} $paths {
