@@ -225,6 +225,25 @@ anyway, clock gates held open, reads whose data no one takes). Each is
 listed with its reason in the patched testbench README, section "Mutants
 that no port shows". These are arguments, not proofs.
 
+r20b: the release's figures recorded
+------------------------------------
+
+``runs/signoff.csv`` held the ECO figures of r14d (setup +32.2 ps, hold
++2.8 ps, 8,772.58 um2 of cells), not those of the released layout. r20b ran
+the sign-off command once more on r20's build, from the clone of aa5fb11 that
+built it, with ``--record``. It gave **SIGNOFF PASS** (28 passed, the record
+check not applicable because the run writes the record) with r20's figures,
+and the ECO rows of the file now hold them: setup +35.6 ps, hold +5.0 ps,
+8,772.95 um2 of cells, 660,451 um of wire and 72.78 mW. The release 1.0 rows
+are unchanged.
+
+``runs/haarlem_alf_eco_after.png`` was labelled with 574 cells added and
+1,830 nets rerouted, the figures of an earlier ECO layout. It was drawn again
+by ``make eco_pictures`` from a rebuild whose release 1.0 and ECO DEFs are
+identical to r20's, and now reads 578 cells added and 1,858 nets rerouted.
+The picture counts a net as rerouted when its wiring in the DEF differs, and
+the sign-off command counts 1,859; the one net of difference was not traced.
+
 What was not checked
 --------------------
 

@@ -14,16 +14,16 @@ haarlem_alf,synth_cells,40350
 haarlem_alf,timed_endpoints,46697
 haarlem_alf,wire_length_um,647773
 haarlem_alf-eco,bench_ctu_cycles,9496
-haarlem_alf-eco,cell_area_um2,8772.58
+haarlem_alf-eco,cell_area_um2,8772.95
 haarlem_alf-eco,core_area_um2,39424.3
 haarlem_alf-eco,die_area_um2,41262.6
 haarlem_alf-eco,excepted_endpoints,12
 haarlem_alf-eco,exceptions,5
-haarlem_alf-eco,hold_slack_ns,0.00283
+haarlem_alf-eco,hold_slack_ns,0.004958
 haarlem_alf-eco,max_delays_ns,9.079
 haarlem_alf-eco,period_ns,0.943
-haarlem_alf-eco,power_mw,72.7781
-haarlem_alf-eco,setup_slack_ns,0.032207
+haarlem_alf-eco,power_mw,72.7785
+haarlem_alf-eco,setup_slack_ns,0.035615
 haarlem_alf-eco,synth_cells,40734
 haarlem_alf-eco,timed_endpoints,46979
-haarlem_alf-eco,wire_length_um,660382
+haarlem_alf-eco,wire_length_um,660451
