@@ -340,3 +340,160 @@ which left the new cone 350 ps short of the clock in the frozen placement,
 so the patch now uses the compare of row 27. Chain 23 holds only fab_clk
 flops, so its three new core_clk flops come at its head with a lockup latch,
 by the rule that gave chain 22 its two. Both are in the ECO's run record.
+
+8K60 grade review
+-----------------
+
+The 8K60 grade (release 1.2) had two reviews. The first read its limits
+before they were locked, with the requirements and release 1.1's records, and
+gave rows 32 to 34. The second read the grade's section of the specification
+and the locked limits before any layout work, from the requirements and
+release 1.1's measured figures alone, and gave rows 35 to 46. The cases are
+worked at SS with 5% derate and 28 ps of setup uncertainty unless a row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The first limits scaled the port budgets with the period (stat 380 to
+       345 ps, dec 470 to 426 ps, AXI 1,040 to 943 ps), which gives the top
+       less time than it has, while its pins and wires stay where they are.
+     - serious
+     - The budgets stay as they are, and the whole cut in period is the
+       block's. With them ``stat_valid`` to ready is about -37 ps as built
+       and about +21 ps once the port buffer's 58 ps return, ``dec_ready``
+       about 0 ps.
+     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+   * - 33
+     - The budgets count from the block's mean clock arrival, and the grade's
+       tree is new (release 1.1 already moved it from 275 to 295 ps at SS by
+       the flow's measure). A chip balanced to release 1.1's arrival loses
+       the difference at the ports.
+     - serious
+     - The drop-in claim is physical (outline, pins, budgets). The
+       integration notes give the grade's own mean arrival at SS, TT and FF
+       from its hand-off views, for the top to balance to.
+     - The grade's clock insertion table in the integration notes, from its r25 views (``make grade_clock_latency``), and the views check of the grade.
+   * - 34
+     - Release 1.1's own worst path, the gain's saturation compare in
+       ``u_decision`` (+35.6 ps at 943 ps, about -52 ps at 855 ps), is
+       register to register, so neither the budgets nor the three known
+       layout causes touch it.
+     - serious
+     - The path is named in the closure list. The 8-cycle bound leaves room
+       for one more register stage on it if placement does not close it.
+     - The compare's slack at global placement and on the final layout in r21 to r24 (+86.7 and +41.2 ps in r24), with no RTL change.
+   * - 35
+     - ``dec_ready`` had +88.2 ps at 943 ps, so +0.2 ps at 855 ps, and the
+       plan gave it no fix. Its capture point is a clock gate's enable, timed
+       at the gate's clock pin, which leads the registers by the subtree
+       below it.
+     - serious
+     - The specification names the path with its capture point, and it is
+       read at global placement and after the tree. The gate's place and
+       subtree depth are the first things to change if it misses.
+     - ``dec_ready`` in r21 to r24 (+19.7 ps in r24, the grade's worst path), and the grade's sign-off runs (r24, r25).
+   * - 36
+     - ``stat_valid`` closes only if the ready register's clock stays where
+       release 1.1 had it. Release 1.0's earliest core register was 32.2 ps
+       before the mean, and a move of 21 ps the wrong way fails the path
+       even with the port buffer's 58 ps back.
+     - serious
+     - The specification states that a port path is timed at its own
+       register and the flow reports the offsets of the named paths'
+       registers. The sign-off command checks skew at the port registers.
+     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+   * - 37
+     - The block-side column of the budget table left out the port
+       registers' skew. With release 1.0's spread, an input caught by the
+       earliest register has 414.8 ps (stat) and 324.8 ps (dec), not 447
+       and 357 ps.
+     - moderate
+     - The specification says so under the table. No fixed window is put on
+       the tree, because the sign-off skew check at the port registers
+       already bounds it.
+     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+   * - 38
+     - The plan said the whole 88 ps comes out of the block's side, but
+       cfg_clk loses 176 ps (846 to 670 ps for AXI), so a cfg_clk path with
+       88 to 176 ps of slack at 943 ps escaped the screen that found the
+       three short paths.
+     - moderate
+     - The specification gives both figures, and the screen is not used to
+       find further paths. The grade is timed at its own clocks from its
+       first placement.
+     - Every endpoint timed at the grade's clocks from r21's first placement on, and the grade's sign-off runs.
+   * - 39
+     - The limits name the 256x128 SRAM ``fakeram_256x128``, without the 7
+       of the other two. If no macro matched, five SRAMs (13.8 of 25.9 mW)
+       would drop out of the static drop.
+     - none
+     - None. The kit's cell is ``fakeram_256x128`` (the floorplan places it
+       by that name), so the key matches.
+     - The sign-off command's power grid check on the grade.
+   * - 40
+     - The 2.3% drop estimate holds only for release 1.1's netlist. 2.5%
+       allows about 87.5 mW in the same pattern of current, the clock alone
+       takes 80.3 mW, so closure has about 7 mW.
+     - moderate
+     - The specification states the 7 mW of room. The grade's power and drop
+       are read at sign-off and recorded.
+     - The power and static drop figures of the grade's sign-off run (r25).
+   * - 41
+     - The optional compare stage was said to be proved by the testbench and
+       the mutant check, which prove nothing. It would be in a loop if the
+       flag fed ``running_min``, and the ID register would not tell it from
+       release 1.1.
+     - moderate
+     - The flag feeds only the record, so the stage is in no loop. The
+       specification now lists what would check such a patch (the locked
+       testbench against the model, the 8-cycle assertion, equivalence of
+       the grade's netlist with the patched RTL, mutants). The ID register
+       stays release 1.1's, as row 29 already says.
+     - The compare's slack at global placement and on the final layout in r21 to r24 (+86.7 and +41.2 ps in r24), with no RTL change.
+   * - 42
+     - The plan said the chip takes the grade unchanged, but its mean clock
+       arrival moves. For release 1.0 the flow read 275 ps at SS and the
+       views 248.9 ps, 26 ps apart, more than the short paths' margins.
+     - moderate
+     - The claim is now the physical drop-in, with the top balancing to the
+       grade's arrival. The integration notes take that figure from the
+       hand-off views alone.
+     - The grade's clock insertion table in the integration notes, from its r25 views (``make grade_clock_latency``), and the views check of the grade.
+   * - 43
+     - SLVT swaps on registers shorten clock-to-output at FF and eat the
+       thin shift hold margin (+5.0 ps in release 1.1). The plan did not say
+       how the 28% cap is held.
+     - minor
+     - Hold repair runs after each setup repair in the flow, and the share
+       is counted after every repair stage and by the own check.
+     - The SLVT share after each stage of r21 to r24 and the own check on r25 (``slvt_share``), the hold checks of the grade's sign-off runs.
+   * - 44
+     - Padding a clock gate by a few sites does not move it out of the 5.7
+       um hot bin, because the placer still pulls it to the middle of its
+       registers.
+     - note
+     - The grade copies clock gates in the tree builder instead of padding
+       them.
+     - r21 (no copies by the tree builder, 725 edges over) against r22 (207 copies, 62 edges).
+   * - 45
+     - The 59-cycle throughput margin rests on the workload's mean, whose
+       picture size and stalls the plan does not give.
+     - note
+     - None in this release. The testbench and its workload are locked for
+       it, and the workload's figure is the one the goal names.
+     - The sign-off command's bench figure on the grade (bench_ctu_cycles).
+   * - 46
+     - The limits' header ties 9,555 cycles to 1.17 GHz, which gives 9,558.
+       The die area is a maximum, so a smaller outline would pass it.
+     - minor
+     - None to the locked limits (the goal of 9,555 is right for 855 ps).
+       The outline is held exactly by the grade's [frozen] check.
+     - The sign-off command's frozen check (outline, pins, pin order).
