@@ -39,6 +39,65 @@ default), and ``make eco_views_check`` compares them with the ECO layout as
 ``views_check`` does for release 1.0. The run record of the ECO
 (``runs/r14_eco_gain.rst``) gives its figures.
 
+8K60 grade
+----------
+
+Release 1.2 is a speed grade: release 1.1's function at a core clock of 855 ps
+(1.17 GHz) for a pipeline that runs one engine at 8K and 60 pictures a
+second. It is synthesized and laid out anew in release 1.0's outline, so the
+top takes it into the same place as release 1.1. What stays and what changes
+for the top:
+
+=================================  ======================  ======================
+item                               release 1.1             release 1.2
+=================================  ======================  ======================
+core_clk and cfg_clk periods       943 and 1,886 ps        855 and 1,710 ps
+fab_clk, scan shift clocks         1,250 ps, 5.0 ns        the same
+port budgets                       stat 380, dec 470,      the same
+                                   AXI 1,040, pt 560 ps
+outline, pins, pin order           release 1.0's           the same, checked by
+                                                           the grade's sign-off
+                                                           against release 1.1's
+                                                           DEF
+SRAMs, supplies, reserved tracks   as below                the same
+function, register map, ID         release 1.1's           the same, so the ID
+register                                                   register does not tell
+                                                           the two apart
+placement, clock tree, routing     release 1.0's           new
+scan chains                        24, 593 to 594 flops    24, new order
+=================================  ======================  ======================
+
+The port budgets count from the mean clock arrival at the block's registers,
+as below, and the grade's tree is new. The top therefore balances each copy to
+the grade's own arrival, not to release 1.1's. From the grade's views
+(``make grade_clock_latency``, run r25), in ps, clock port to register clock
+pins, derates off:
+
+======  =========  =========  =======  ========  =======
+corner  clock      registers  mean     earliest  latest
+======  =========  =========  =======  ========  =======
+SS      core_clk   13,127     254.0    218.6     283.4
+SS      cfg_clk    96         247.8    233.2     248.9
+SS      fab_clk    1,028      168.7    150.9     172.2
+TT      core_clk   13,127     188.5    163.0     217.0
+TT      cfg_clk    96         178.1    168.4     179.9
+TT      fab_clk    1,028      130.5    116.6     134.4
+FF      core_clk   13,127     152.2    131.4     180.9
+FF      cfg_clk    96         138.4    131.3     140.7
+FF      fab_clk    1,028      110.2    98.0      114.4
+======  =========  =========  =======  ========  =======
+
+Against release 1.0's views the core_clk mean is 5.1 ps later at SS, 3.9 ps
+later at TT and 3.2 ps later at FF. The SRAM clock pins lead the register mean
+by 56.9 to 82.7 ps at SS. The grade's tree has 207 more clock gates than
+release 1.1's, copies of the cost and candidate table gates placed among their
+registers.
+
+``make grade_final grade_views`` writes the grade's views, with the same files
+as below, into ``build/8k60/views``, and ``make grade_views_check`` compares
+them with the grade's layout. The grade's run records are
+``runs/r21_8k60_closure.rst`` and ``runs/releases.rst``.
+
 Views
 -----
 

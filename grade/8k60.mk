@@ -37,3 +37,10 @@ $(GRADE_BUILD)/$(DESIGN)_%.png: $(ECO_SRC)/design.json FORCE
 	$(GRADE_MAKE) $@
 runs/$(DESIGN)_$(GRADE)_%.png: $(GRADE_BUILD)/$(DESIGN)_%.png
 	cp $< $@
+
+# CI: the grade's layout through detailed placement and its early sign-off run
+.PHONY: grade_early_placed
+grade_early_placed: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) place
+	signoff run signoff/haarlem_alf_8k60.toml -D grade_build=$(GRADE_BUILD) \
+		--early $(GRADE_BUILD)/results/6_detail_place.def --out build/ci/grade_early

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off of both releases, the 8-lane bench, the model, the layout through
-# detailed placement with its checks, equivalence and the early sign-off run
+# Landing checks: function sign-off of releases 1.0 and 1.1, the 8-lane bench, the model, the layout
+# through detailed placement with its checks, equivalence and the early sign-off run, and the 8K60
+# grade's layout through detailed placement with its early sign-off run
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -14,6 +15,7 @@ steps=(
   "check_placement"
   "equiv_placed"
   "early_placed"
+  "grade_early_placed"
 )
 
 passed=0
