@@ -9,6 +9,14 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_GRADE=$(GRAD
 	FLOW_SDC=constraints/$(GRADE)/flow.sdc VIEWS_SDC=constraints/$(GRADE)/func.sdc \
 	OWN_CHECKS_DIR=$(GRADE_BUILD)/own_checks
 
+# The grade's design.json: the patched copy's, with the grade's clocks, so the bench, the
+# gate-level runs and the power workload run at 855 and 1,710 ps
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+$(GRADE_DESIGN): $(ECO_SRC)/design.json grade/design.py
+	@mkdir -p $(GRADE_BUILD)
+	$(PYTHON) grade/design.py --clock core_clk=0.855 --clock cfg_clk=1.710 \
+		--flow-sdc constraints/$(GRADE)/flow.sdc $< $@
+
 .PHONY: grade_synth grade_place grade_route grade_final grade_views grade_own_checks grade_views_check grade_named_paths \
 	grade_clock_latency grade_pictures
 grade_synth: $(ECO_SRC)/design.json
@@ -17,7 +25,7 @@ grade_place: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) place picture
 grade_route: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) global_route
-grade_final: $(ECO_SRC)/design.json
+grade_final: $(ECO_SRC)/design.json $(GRADE_DESIGN)
 	$(GRADE_MAKE) final
 grade_views: $(ECO_SRC)/design.json
 	$(GRADE_MAKE) views
@@ -40,7 +48,7 @@ runs/$(DESIGN)_$(GRADE)_%.png: $(GRADE_BUILD)/$(DESIGN)_%.png
 
 # CI: the grade's layout through detailed placement and its early sign-off run
 .PHONY: grade_early_placed
-grade_early_placed: $(ECO_SRC)/design.json
+grade_early_placed: $(ECO_SRC)/design.json $(GRADE_DESIGN)
 	$(GRADE_MAKE) place
 	signoff run signoff/haarlem_alf_8k60.toml -D grade_build=$(GRADE_BUILD) \
 		--early $(GRADE_BUILD)/results/6_detail_place.def --out build/ci/grade_early

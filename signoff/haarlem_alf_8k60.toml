@@ -1,7 +1,7 @@
 # Haarlem-ALF release 1.2 sign-off: the 8K60 grade, release 1.1's function on a layout of its own
 include = "signoff/haarlem_alf_8k60.limits.toml"
 name = "haarlem_alf-8k60"
-design = "$eco_build/src/design.json"
+design = "$grade_build/design.json"
 
 # cfg_clk is core_clk divided by two at the source, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
