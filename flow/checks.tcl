@@ -303,7 +303,7 @@ proc clock_nets {} {
 
 # Clock cells
 # Tree buffers and registers are LVT, and every clock gate is a single ICGx1 whose SE
-# comes from the scan enable port through buffers and pairs of inverters.
+# comes from the scan enable port through buffers, delay cells and pairs of inverters.
 proc check_clock_cells {} {
     global scan
     set block [ord::get_db_block]
@@ -344,11 +344,11 @@ proc check_clock_cells {} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
             }
-            if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
                 set net NULL
                 break
             }
-            if {[string match INV* [[$driver getMaster] getName]]} {
+            if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
                 incr inversions
             }
             set net [[$driver findITerm A] getNet]

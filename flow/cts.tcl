@@ -48,11 +48,21 @@ check_placement -verbose
 # Where the settings ask for it, a gate of the listed units whose registers spread
 # wider than the copy span is copied, and its registers are shared out among the copies
 # in equal groups along their longer side. Each copy takes the gate's clock, enable and
-# scan enable, and stands at the middle of its group, so the units' gates no longer
-# stack at one spot.
+# scan enable, and stands at the register nearest the middle of its group, so the units'
+# gates no longer stack at one spot.
 if {[info exists cts(gate_copy_units)]} {
     set copies 0
     set gates 0
+
+    # A gate with registers in the SRAM row's channels stays single, because its copy
+    # and the root buffer of its tree would stand in a channel, where the grid is thin
+    # (u_read_gate drew 24.7 mV of ground drop there, against 17.5 mV allowed, in r24).
+    set row_top 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock]} {
+            set row_top [expr {max($row_top, [[$macro getBBox] yMax] + round($floorplan(halo) * $dbu))}]
+        }
+    }
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set name [$inst getName]
@@ -71,6 +81,7 @@ if {[info exists cts(gate_copy_units)]} {
         }
         set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
         set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+        if {[lindex $ys 0] < $row_top} continue
         set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
         set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
         set axis [expr {$width >= $height ? 1 : 2}]
@@ -83,8 +94,17 @@ if {[info exists cts(gate_copy_units)]} {
         for {set group 0} {$group < $groups} {incr group} {
             set members [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
             if {[llength $members] == 0} continue
-            set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
-            set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+            set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members])}]
+
+            # The middle of a group can fall on an SRAM, and the legalizer then moved the gate
+            # into a channel tens of um away (u_read_gate, r24). The gate goes to the register
+            # of its group nearest the middle instead.
+            set nearest [lindex [lsort -real -index 0 [lmap member $members {
+                list [expr {hypot([lindex $member 1] - $x, [lindex $member 2] - $y)}] [lindex $member 1] [lindex $member 2]
+            }]] 0]
+            set x [lindex $nearest 1]
+            set y [lindex $nearest 2]
             if {$group == 0} {
                 set gate $inst
             } else {
@@ -127,8 +147,29 @@ flow_stop_on_failure cts
 
 # Trees
 # The trunk rule is given below, net by net, so the builder adds none of its own.
+# The builder moves each clock gate to the middle of its registers. Where that middle
+# falls on an SRAM's halo, the legalizer put the gate and its tree's root buffer in a
+# pin channel 35 um away, where the grid is thin (u_read_gate, r25), so where the
+# settings ask for it the gates of the copied units keep their places while the trees
+# are built.
+set held_gates {}
+if {[info exists cts(hold_gate_places)] && $cts(hold_gate_places)} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        foreach pattern $cts(gate_copy_units) {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held_gates $inst
+                break
+            }
+        }
+    }
+}
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
     -max_skew $cts(max_skew) -apply_ndr none {*}[clock_gate_options]
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # SRAM clock pins onto the register tree
 # Each SRAM gets a buffer of its own. Its feed, among the nets that drive the leaf

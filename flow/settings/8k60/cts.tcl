@@ -27,3 +27,9 @@ set cts(keep_port_buffers) 1
 # sign-off command's (+5.2 against +1.4 ps, at an input port), so the grade's repair
 # aims 8 ps past the uncertainty instead of 5.
 set cts(hold_margin) 8
+
+# Clock gate places
+# The gates of the copied units keep the places that placement and the copies gave them
+# while the trees are built, so none is moved onto an SRAM's halo and from there into a
+# pin channel.
+set cts(hold_gate_places) 1
