@@ -43,6 +43,16 @@ foreach layer $pdn(rail_layers) {
 }
 add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -pitch $pdn(m5_pitch) \
     -spacing [expr {$pdn(m5_pitch) / 2 - $pdn(m5_width)}] -offset $x_offset
+
+# Second M5 set
+# Where the settings give a shift, a second set of M5 straps at the same pitch starts
+# with ground that far east of the first, so each net gets two straps a period and the
+# M9 straps still stand over M5 straps of their own net.
+if {[info exists pdn(m5_second_shift)]} {
+    add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -pitch $pdn(m5_pitch) \
+        -spacing [expr {$pdn(m5_pitch) / 2 - $pdn(m5_width)}] \
+        -offset [expr {$x_offset + $pdn(m5_second_shift)}] -starts_with GROUND
+}
 add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -pitch $pdn(m8_pitch) \
     -spacing [expr {$pdn(m8_pitch) / 2 - $pdn(m8_width)}] -offset $y_offset
 add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -pitch $pdn(m9_pitch) \
