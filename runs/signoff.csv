@@ -13,6 +13,20 @@ haarlem_alf,setup_slack_ns,0.050769
 haarlem_alf,synth_cells,40350
 haarlem_alf,timed_endpoints,46697
 haarlem_alf,wire_length_um,647773
+haarlem_alf-8k60,bench_ctu_cycles,9496
+haarlem_alf-8k60,cell_area_um2,8814.18
+haarlem_alf-8k60,core_area_um2,39424.3
+haarlem_alf-8k60,die_area_um2,41262.6
+haarlem_alf-8k60,excepted_endpoints,12
+haarlem_alf-8k60,exceptions,5
+haarlem_alf-8k60,hold_slack_ns,0.007495
+haarlem_alf-8k60,max_delays_ns,8.815
+haarlem_alf-8k60,period_ns,0.855
+haarlem_alf-8k60,power_mw,80.1144
+haarlem_alf-8k60,setup_slack_ns,0.050997
+haarlem_alf-8k60,synth_cells,39717
+haarlem_alf-8k60,timed_endpoints,47319
+haarlem_alf-8k60,wire_length_um,644872
 haarlem_alf-eco,bench_ctu_cycles,9496
 haarlem_alf-eco,cell_area_um2,8772.95
 haarlem_alf-eco,core_area_um2,39424.3
