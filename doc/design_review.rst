@@ -370,7 +370,7 @@ otherwise.
        block's. With them ``stat_valid`` to ready is about -37 ps as built
        and about +21 ps once the port buffer's 58 ps return, ``dec_ready``
        about 0 ps.
-     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+     - ``stat_valid`` to ready in r21 to r25 (+74.8 ps on the released layout, its register's clock 23.3 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off run (r26).
    * - 33
      - The budgets count from the block's mean clock arrival, and the grade's
        tree is new (release 1.1 already moved it from 275 to 295 ps at SS by
@@ -380,7 +380,7 @@ otherwise.
      - The drop-in claim is physical (outline, pins, budgets). The
        integration notes give the grade's own mean arrival at SS, TT and FF
        from its hand-off views, for the top to balance to.
-     - The grade's clock insertion table in the integration notes, from its r25 views (``make grade_clock_latency``), and the views check of the grade.
+     - The grade's clock insertion table in the integration notes, from its r26 views (``make grade_clock_latency``), and the views check of the grade (r26).
    * - 34
      - Release 1.1's own worst path, the gain's saturation compare in
        ``u_decision`` (+35.6 ps at 943 ps, about -52 ps at 855 ps), is
@@ -389,7 +389,7 @@ otherwise.
      - serious
      - The path is named in the closure list. The 8-cycle bound leaves room
        for one more register stage on it if placement does not close it.
-     - The compare's slack at global placement and on the final layout in r21 to r24 (+86.7 and +41.2 ps in r24), with no RTL change.
+     - The compare's slack at global placement and on the final layout in r21 to r25 (+86.7 ps at global placement, +52.0 ps on the released layout), with no RTL change.
    * - 35
      - ``dec_ready`` had +88.2 ps at 943 ps, so +0.2 ps at 855 ps, and the
        plan gave it no fix. Its capture point is a clock gate's enable, timed
@@ -399,7 +399,7 @@ otherwise.
      - The specification names the path with its capture point, and it is
        read at global placement and after the tree. The gate's place and
        subtree depth are the first things to change if it misses.
-     - ``dec_ready`` in r21 to r24 (+19.7 ps in r24, the grade's worst path), and the grade's sign-off runs (r24, r25).
+     - ``dec_ready`` in r21 to r25 (the grade's worst path in r22 to r24, +59.1 ps on the released layout), and the grade's sign-off run (r26).
    * - 36
      - ``stat_valid`` closes only if the ready register's clock stays where
        release 1.1 had it. Release 1.0's earliest core register was 32.2 ps
@@ -409,7 +409,7 @@ otherwise.
      - The specification states that a port path is timed at its own
        register and the flow reports the offsets of the named paths'
        registers. The sign-off command checks skew at the port registers.
-     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+     - ``stat_valid`` to ready in r21 to r25 (+74.8 ps on the released layout, its register's clock 23.3 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off run (r26).
    * - 37
      - The block-side column of the budget table left out the port
        registers' skew. With release 1.0's spread, an input caught by the
@@ -419,7 +419,7 @@ otherwise.
      - The specification says so under the table. No fixed window is put on
        the tree, because the sign-off skew check at the port registers
        already bounds it.
-     - ``stat_valid`` to ready in r21 to r24 (+110.6 ps at the end, clock 20.8 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off runs (r24, r25).
+     - ``stat_valid`` to ready in r21 to r25 (+74.8 ps on the released layout, its register's clock 23.3 ps after the mean, no delay cell on its buffer), and the port register skew and timing checks of the grade's sign-off run (r26).
    * - 38
      - The plan said the whole 88 ps comes out of the block's side, but
        cfg_clk loses 176 ps (846 to 670 ps for AXI), so a cfg_clk path with
@@ -444,8 +444,9 @@ otherwise.
        takes 80.3 mW, so closure has about 7 mW.
      - moderate
      - The specification states the 7 mW of room. The grade's power and drop
-       are read at sign-off and recorded.
-     - The power and static drop figures of the grade's sign-off run (r25).
+       are read at sign-off and recorded. The drop did limit the grade, in
+       the pin channels, and the grid gained a second M5 set for it.
+     - The power and static drop figures of the grade's sign-off runs: the drop failed at 3.6% in a pin channel (r24, r25d) until the grid gained a second M5 set (r25e), and r26 gives the released figures.
    * - 41
      - The optional compare stage was said to be proved by the testbench and
        the mutant check, which prove nothing. It would be in a loop if the
@@ -457,7 +458,7 @@ otherwise.
        testbench against the model, the 8-cycle assertion, equivalence of
        the grade's netlist with the patched RTL, mutants). The ID register
        stays release 1.1's, as row 29 already says.
-     - The compare's slack at global placement and on the final layout in r21 to r24 (+86.7 and +41.2 ps in r24), with no RTL change.
+     - The compare's slack at global placement and on the final layout in r21 to r25 (+86.7 ps at global placement, +52.0 ps on the released layout), with no RTL change.
    * - 42
      - The plan said the chip takes the grade unchanged, but its mean clock
        arrival moves. For release 1.0 the flow read 275 ps at SS and the
@@ -466,7 +467,7 @@ otherwise.
      - The claim is now the physical drop-in, with the top balancing to the
        grade's arrival. The integration notes take that figure from the
        hand-off views alone.
-     - The grade's clock insertion table in the integration notes, from its r25 views (``make grade_clock_latency``), and the views check of the grade.
+     - The grade's clock insertion table in the integration notes, from its r26 views (``make grade_clock_latency``), and the views check of the grade (r26).
    * - 43
      - SLVT swaps on registers shorten clock-to-output at FF and eat the
        thin shift hold margin (+5.0 ps in release 1.1). The plan did not say
@@ -474,7 +475,7 @@ otherwise.
      - minor
      - Hold repair runs after each setup repair in the flow, and the share
        is counted after every repair stage and by the own check.
-     - The SLVT share after each stage of r21 to r24 and the own check on r25 (``slvt_share``), the hold checks of the grade's sign-off runs.
+     - The SLVT share after each stage of r21 to r25 and the own check on r26 (``slvt_share``), the hold checks of the grade's sign-off run (r26).
    * - 44
      - Padding a clock gate by a few sites does not move it out of the 5.7
        um hot bin, because the placer still pulls it to the middle of its

@@ -652,13 +652,21 @@ and 1.10 mW for a 128x64. Release 1.1 read 2.08% and 1.94% of drop on its
 rails (r06, same grid) at 72.8 mW on the workload. Scaled by the clock alone
 that is about 2.3% at some 80 mW, and 2.5% allows about 87 mW in the same
 pattern of current, so closure has about 7 mW for the cells it adds and for
-SLVT leakage. The grid stays as it is unless the grade's drop says otherwise.
+SLVT leakage. The drop came out higher than that estimate in the pin channels
+between the table SRAMs, where the logic next to the SRAM pins draws its
+current through the M5 straps that also feed the SRAMs (3.6% of ground drop on
+the grade's first layouts). The grade's grid therefore has a second set of M5
+straps at the same 10.24 um pitch, 2.56 um east of the first and starting with
+ground, so every net has two straps a period. The M9 straps still stand over
+M5 straps of their own net, and every strap stays on the middle free track of
+a reservation period.
 
 What stays
 ~~~~~~~~~~
 
 * Outline (285.12 x 144.72 um), SRAM row, pass-through band and fences, pin
-  sides, pin order and pin places, and the power grid.
+  sides, pin order and pin places, and the power grid but for the second M5
+  set.
 * 24 scan chains stitched by the same rules, lockup latches between domains.
 * The register map, the interface and the function, bit for bit, with the
   testbench, its cases and the reference model as they stand for release 1.1.
@@ -680,8 +688,11 @@ sign-off:
    common centre, which made the worst global-route hot spot of release 1.0
    (44 edges over capacity in one 5.7 um bin). Padding of a few sites would
    not move them out of that bin, because the placer still pulls each gate to
-   the middle of its registers. The grade's tree builder instead copies a gate
-   for each group of nearby registers, so the copies stand among them.
+   the middle of its registers. The grade's tree stage instead copies a gate
+   whose registers spread wider than 25 um, one copy per 25 um, and puts each
+   copy at the register nearest the middle of its group. These gates keep
+   their places while the trees are built. A gate with registers in the SRAM
+   channels stays single, so no gate or root buffer stands in a channel.
 2. Hold repair turned shared input port buffers into delay cells
    (``stat_valid`` lost 58 ps of setup to one). The grade keeps the buffers of
    input ports with more than one load out of hold repair, so the delay goes

@@ -66,7 +66,36 @@ r19    aa5fb11    ECO mutants,        n/a       n/a       n/a       n/a       n/
 r20    aa5fb11    make signoff on a   +50.8     0.0       +4.8      624       0      1.0 and ECO: SIGNOFF PASS;    ``r14_eco_gain.rst``
                   clean checkout                                                     same layouts as r18; own
                                                                                      checks 10 of 10 on both
+r20b   aa5fb11    ECO sign-off on     +35.6     0.0       +5.0      n/a       0      SIGNOFF PASS, figures         ``r14_eco_gain.rst``,
+                  the r20 build,                                                     recorded in ``signoff.csv``   ``signoff.csv``
+                  --record
+r21    c0292a5    8K60 grade to GDS   +16.2     0.0       +5.3      725       0      55,517 cells, 8,942 um2,      ``r21_8k60_closure.rst``
+                                                                                     605 hold buffers, SLVT 3.5%
+r22    work tree  8K60 grade, gate    +21.6     0.0       +5.2      62        0      207 gate copies, 56,065       ``r21_8k60_closure.rst``
+                  copies; sign-off    (+25.2)             (+1.4)                     cells, 870 hold buffers
+                  timing (fail:
+                  port buffer)
+r23    work tree  8K60 grade, port    +1.8      0.0       +8.1      53        0      56,053 cells, 1,087 hold      ``r21_8k60_closure.rst``
+                  repeaters kept,                                                    buffers
+                  hold margin 8 ps
+r24    689f8e8    8K60 grade,         +9.4      0.0       +8.1      53        0      19 cells to SLVT, 3.5%        ``r21_8k60_closure.rst``
+                  threshold swap;     (+15.4)             (+3.9)                     SLVT; own checks 10 of 10;
+                  whole sign-off                                                     ground drop 3.53% in a pin
+                  (fail: power, ir,                                                  channel
+                  record)
+r25d   0044d7e    8K60 grade, read    +35.3     0.0       +7.3      47        0      171 gate copies, 56,232       ``r21_8k60_closure.rst``
+                  gate out of the                                                    cells, 1,268 hold buffers;
+                  pin channel (fail:                                                 ground drop 3.62%
+                  ir)
+r25e   8ccb845    8K60 grade, second  +31.2     0.0       +7.7      62        0      56,092 cells, 1,274 hold      ``r21_8k60_closure.rst``,
+                  M5 set; sign-off    (+41.8)             (+6.8)                     buffers, SLVT 2.6%, drop      ``signoff.csv``
+                  --only, --record                                                   1.39%, 80.1 mW
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
+
+r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which
+commits their flow changes with r24's. For the grade's runs, slack in
+parentheses is the sign-off command's worst over both modes and all corners
+(``--only slack,electrical``), the other the flow's own.
 
 The overflow column gives the gcell edges over the router's adjusted capacity
 after global routing, summed over the layers, from the flow's congestion report of

@@ -1,4 +1,4 @@
-r21 to r24: closing the 8K60 grade at 855 ps
+r21 to r25: closing the 8K60 grade at 855 ps
 ============================================
 
 The 8K60 grade (release 1.2) is release 1.1's patched RTL, synthesized again
@@ -131,6 +131,107 @@ The sign-off command's timing and electrical checks on r24 passed: setup
 miss. The flow read hold 4.2 ps better than the command again, so the 8 ps
 margin is what keeps the port paths positive.
 
+r24's whole sign-off run
+------------------------
+
+The whole sign-off run on r24's build failed three checks and passed 27:
+
+* ``power`` refused the workload, which the bench ran at 943 ps while the
+  grade signs off at 855 ps. The grade now has its own design.json, written
+  by ``grade/design.py`` from the patched copy's, with core_clk at 855 ps and
+  cfg_clk at 1,710 ps, so the bench, the gate-level runs and the workload
+  run at the grade's clocks. ``ir`` had no power to work from.
+* ``record`` found no row for the grade in ``runs/signoff.csv``.
+* Run again on the same build with the grade's design.json, ``ir`` failed:
+  ground drop 3.53% (24.7 mV) against 2.5%, at ``clkbuf_0__15732_``, the
+  BUFx16f root of the ``u_cand_table.u_read_gate`` tree, in the pin channel
+  between ``u_cand_ram1`` and ``u_cand_ram2`` (x 155 to 167 um). The whole
+  channel read over 22 mV, where release 1.1 had 10.8 mV at most. The M5
+  ground straps in the channel carried 4.0 mA against 1.2 mA in release 1.1,
+  and the channel held the read gate, its root buffer and two more clock
+  buffers.
+
+Drc, lvs, equiv, rtl, gatesim, mutants, frozen (outline, pins, pin order and
+ports against release 1.1's DEF), crossings, grid and goals passed.
+
+r25: the read gate out of the pin channel
+-----------------------------------------
+
+The read gate's 192 registers reach from the SRAM pins (y 2.2 um) up to
+100.7 um, and their middle (125.6, 88.1) lies on ``u_cand_ram0``'s halo. The
+tree builder moves every gate to the middle of its registers, and the
+legalizer then put this one 35 um away in the channel. Four runs led to the
+fix:
+
+======  ==================================================  ==========  ===============
+run     change                                              global      routed setup,
+                                                            route       hold (flow)
+======  ==================================================  ==========  ===============
+r25a    copies at the register nearest their group's        37 edges    +52.3, +8.1 ps
+        middle                                                          (gate still in
+                                                                        the channel)
+r25b    and gates with registers in the SRAM channels       84 edges    +36.8, +8.1 ps
+        left single                                                     (gate still in
+                                                                        the channel)
+r25c    and every gate held while the trees are built       381 edges   +5.7, +7.4 ps
+r25d    and only the copied units' gates held               47 edges    +35.3, +7.3 ps
+======  ==================================================  ==========  ===============
+
+r25b first stopped at the flow's own clock cell check: setup repair had
+rebuffered the scan enable tree with clock inverters (CKINVDCx16), which the
+check did not count as inverters. The check now accepts inverters, clock
+inverters and delay cells on the way from ``scan_en`` to each gate. Holding
+every gate (r25c) left the gates outside the copied units where global
+placement had put them, away from their registers, and global routing
+overflowed again. In r25d the read gate stays at (98.8, 94.2), as placed, and
+the channel holds two clock buffers, a BUFx12f and a BUFx6f, as in release
+1.1. 87 gates got 171 copies.
+
+The sign-off command's timing, power and drop checks on r25d passed setup
+and hold, but the ground drop still failed: 3.62% (25.4 mV) at the foot of
+the channel between ``u_cand_ram0`` and ``u_cand_ram1`` (x 126 to 138 um),
+which now held four times release 1.1's cell area there (8.3 against
+2.1 um2: table read muxes, repeaters and four clock buffers). Release 1.1's
+channels read 11 mV at most. Moving cells from one channel only moved the
+hot spot, and the channels need those cells next to the SRAM pins, so the
+grid, not the placement, limits the grade here.
+
+r25e: a second M5 set
+---------------------
+
+The grade's grid adds a second set of M5 straps at the same 10.24 um pitch, a
+quarter period (2.56 um) east of the first and starting with ground. Each net
+then has two M5 straps a period, every strap still stands on the middle free
+track of a reservation period, and the M9 straps still stand over M5 straps
+of their own net. Nothing else of the grid changed. The sign-off command's
+checks on r25e (``--only`` bench, size, placement, routing, power, ir,
+slack, electrical, sdc, constrained and exceptions, with ``--record``) all
+passed:
+
+======================  ==========  ==========
+figure                  r25d        r25e
+======================  ==========  ==========
+ground drop, worst      3.62%       1.39%
+                        (25.4 mV)   (9.7 mV)
+setup, sign-off         not read    +41.8 ps
+hold, sign-off          not read    +6.8 ps
+power on the workload   not read    80.1 mW
+gcell edges over        47          62
+routed setup, hold      +35.3,      +31.2,
+(flow)                  +7.3 ps     +7.7 ps
+hold buffers            1,268       1,274
+SLVT share              3.3%        2.6%
+======================  ==========  ==========
+
+The threshold swap found no LVT logic cell left to swap on the 307 paths
+under 40 ps, which were already SLVT or hold and clock cells. At 2.6% of
+cells the grade stays far under the 28% cap, because timing closed with
+placement and the copies, and SLVT beyond need would spend the 7 mW of room
+for closure on leakage.
+
+The figures went into ``runs/signoff.csv`` as the grade's record. Release 1.1
+read 72.8 mW, so the grade's 80.1 mW is 10% more, as the clock is.
+
 The named paths
 ---------------
 
@@ -138,30 +239,33 @@ Slack at SS, in ps. Release 1.0 and 1.1 are the sign-off command's figures at
 943 ps (r08, r20). The grade's are the flow's, at 855 ps; after the tree the
 capture clock's offset from the registers' mean is given.
 
-======================  ===========  ===========  ===========  ==============  ===============
-path                    release 1.0  r21 global   r21 final    r24 global      r24 final
-                        or 1.1       placement                 placement
-======================  ===========  ===========  ===========  ==============  ===============
-``stat_valid`` to       +50.8        +51.4        +68.5        +51.4           +110.6 (clock
-ready register                                                                 +20.8)
-``dec_ready``           +88.2        +33.9        +66.3        +33.9           +19.7 (clock
-                                                                               +51.5)
-gain saturation         +35.6        +86.7        +59.1        +86.7           +41.2 (clock
-compare                 (ECO)                                                  +20.7)
-======================  ===========  ===========  ===========  ==============  ===============
+======================  ===========  ===========  ===========  ===============  ===============
+path                    release 1.0  r21 final    r24 final    r25e global      r25e final
+                        or 1.1                                 route
+======================  ===========  ===========  ===========  ===============  ===============
+``stat_valid`` to       +50.8        +68.5        +110.6       +75.0 (clock     +74.8 (clock
+ready register                                                 +29.3)           +23.3)
+``dec_ready``           +88.2        +66.3        +19.7        +61.7 (clock     +59.1 (clock
+                                                               -36.8)           -45.3)
+gain saturation         +35.6        +59.1        +41.2        +46.4 (clock     +52.0 (clock
+compare                 (ECO)                                  +45.9)           +37.9)
+======================  ===========  ===========  ===========  ===============  ===============
 
-``stat_valid`` lost its delay cell and gained about 60 ps. The gain's compare
-no longer binds once it is placed with the rest of the design, so no RTL
-change was needed for it. ``dec_ready`` is the grade's worst path, because of
-the hold delay at the output buffer's D pins (r23). Its global placement
-figure ends at the spare buffer's clock gate, and the final one at a record
-bit.
+At global placement, with ideal clocks, every grade run read the same
+figures (+51.4, +33.9 and +86.7 ps), because the runs differ only from the
+tree stage on. ``stat_valid`` lost its delay cell and gained 24 to 60 ps. The
+gain's compare no longer binds once it is placed with the rest of the design,
+so no RTL change was needed for it. ``dec_ready`` was the grade's worst path
+in r22 to r24, because of the hold delay at the output buffer's D pins (r23).
+In r25e its worst end is the output buffer's clock gate, whose clock comes
+45 ps before the mean.
 
 Not done
 --------
 
-The out and spare gates' subtrees were not balanced against each other,
-which would take the hold delay off ``dec_ready``'s path. The flow's hold
-reading at input ports is still about 4 ps better than the sign-off
-command's, and its cause (the reference pin of the port delays under two
-corners in one session) was not confirmed.
+The out and spare gates' subtrees were not balanced against each other. The
+flow's hold reading at input ports is still about 4 ps better than the
+sign-off command's, and its cause (the reference pin of the port delays under
+two corners in one session) was not confirmed. The copies split a gate's
+registers in equal groups along one side, not by a clustering in two
+dimensions.
