@@ -70,28 +70,29 @@ scan chains                        24, 593 to 594 flops    24, new order
 The port budgets count from the mean clock arrival at the block's registers,
 as below, and the grade's tree is new. The top therefore balances each copy to
 the grade's own arrival, not to release 1.1's. From the grade's views
-(``make grade_clock_latency``, run r25), in ps, clock port to register clock
+(``make grade_clock_latency``, run r26), in ps, clock port to register clock
 pins, derates off:
 
 ======  =========  =========  =======  ========  =======
 corner  clock      registers  mean     earliest  latest
 ======  =========  =========  =======  ========  =======
-SS      core_clk   13,127     254.0    218.6     283.4
-SS      cfg_clk    96         247.8    233.2     248.9
-SS      fab_clk    1,028      168.7    150.9     172.2
-TT      core_clk   13,127     188.5    163.0     217.0
-TT      cfg_clk    96         178.1    168.4     179.9
-TT      fab_clk    1,028      130.5    116.6     134.4
-FF      core_clk   13,127     152.2    131.4     180.9
-FF      cfg_clk    96         138.4    131.3     140.7
-FF      fab_clk    1,028      110.2    98.0      114.4
+SS      core_clk   13,127     243.2    207.1     267.1
+SS      cfg_clk    96         248.2    233.5     249.5
+SS      fab_clk    1,028      169.2    151.4     172.2
+TT      core_clk   13,127     181.6    155.2     202.7
+TT      cfg_clk    96         178.5    168.5     181.4
+TT      fab_clk    1,028      130.8    117.4     134.2
+FF      core_clk   13,127     147.5    125.4     167.4
+FF      cfg_clk    96         138.7    131.5     141.9
+FF      fab_clk    1,028      110.4    99.1      114.0
 ======  =========  =========  =======  ========  =======
 
-Against release 1.0's views the core_clk mean is 5.1 ps later at SS, 3.9 ps
-later at TT and 3.2 ps later at FF. The SRAM clock pins lead the register mean
-by 56.9 to 82.7 ps at SS. The grade's tree has 207 more clock gates than
+Against release 1.0's views the core_clk mean is 5.7 ps earlier at SS, 3.0 ps
+earlier at TT and 1.5 ps earlier at FF. The SRAM clock pins lead the register
+mean by 65.2 to 78.8 ps at SS. The grade's tree has 171 more clock gates than
 release 1.1's, copies of the cost and candidate table gates placed among their
-registers.
+registers, and its grid has a second set of M5 straps inside the block. The
+supply pins on M9 are release 1.0's.
 
 ``make grade_final grade_views`` writes the grade's views, with the same files
 as below, into ``build/8k60/views``, and ``make grade_views_check`` compares

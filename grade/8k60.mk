@@ -52,3 +52,9 @@ grade_early_placed: $(ECO_SRC)/design.json $(GRADE_DESIGN)
 	$(GRADE_MAKE) place
 	signoff run signoff/haarlem_alf_8k60.toml -D grade_build=$(GRADE_BUILD) \
 		--early $(GRADE_BUILD)/results/6_detail_place.def --out build/ci/grade_early
+
+# Path excerpts of the grade's sign-off run, for its run record
+.PHONY: grade_path_excerpts
+grade_path_excerpts: $(ECO_SRC)/design.json
+	$(GRADE_MAKE) path_excerpts SIGNOFF_OUT=$(or $(GRADE_SIGNOFF_OUT),build/signoff/haarlem_alf-8k60) \
+		SIGNOFF_RUN=$(or $(GRADE_SIGNOFF_RUN),r26)
