@@ -90,12 +90,19 @@ r25d   0044d7e    8K60 grade, read    +35.3     0.0       +7.3      47        0 
 r25e   8ccb845    8K60 grade, second  +31.2     0.0       +7.7      62        0      56,092 cells, 1,274 hold      ``r21_8k60_closure.rst``,
                   M5 set; sign-off    (+41.8)             (+6.8)                     buffers, SLVT 2.6%, drop      ``signoff.csv``
                   --only, --record                                                   1.39%, 80.1 mW
+r26    9f04e61    make signoff on a   +51.0     0.0       +7.5      62        0      1.0, 1.1, 1.2: SIGNOFF PASS;  ``r26_release_1_2.rst``
+                  clean checkout,                                                    1.0 and 1.1 identical to r20
+                  three releases
+r27    9f04e61    release run on the  +51.0     0.0       +7.5      n/a       0      SIGNOFF PASS, 30 passed,      ``r26_release_1_2.rst``
+                  grade (r25e build,                                                 nothing pending
+                  r26's DEF)
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which
 commits their flow changes with r24's. For the grade's runs, slack in
 parentheses is the sign-off command's worst over both modes and all corners
-(``--only slack,electrical``), the other the flow's own.
+(``--only``), the other the flow's own. r26's and r27's grade figures are
+the sign-off command's, and the overflow is r26's own flow report.
 
 The overflow column gives the gcell edges over the router's adjusted capacity
 after global routing, summed over the layers, from the flow's congestion report of
