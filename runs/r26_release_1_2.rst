@@ -82,11 +82,10 @@ their scripts.
 Own checks and views
 --------------------
 
-The target runs the own checks and the views checks after the three sign-off
-runs, and these had not ended when release 1.2 landed. The same make targets
-were run on r26's build from its clone while the target ran (``make
-own_checks eco_own_checks grade_own_checks views_check eco_views_check
-grade_views_check``), and all passed:
+After the three sign-off runs the target ran the own checks and the views
+checks on the three layouts, all of which passed, and ended with exit 0 after
+7,568 s. The same make targets had also been run on r26's build from its
+clone while the target ran, with the same results:
 
 =======  ==============================  ======================================
 release  own checks                      views check

@@ -45,7 +45,8 @@ Release 1.2 is commit 9f04e61. One ``make signoff`` on a clean clone of it
 **SIGNOFF PASS** on releases 1.0 and 1.1 and **SIGNOFF PASS** on release
 1.2. The own checks and views checks passed on the three layouts of r26's
 build, and the release run on the grade (r27) gave **SIGNOFF PASS** with
-nothing pending. The figures and path excerpts are in
+nothing pending. The target ended with exit 0 after 7,568 s. The figures and
+path excerpts are in
 ``r26_release_1_2.rst``.
 
 Release 1.1
