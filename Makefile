@@ -57,7 +57,7 @@ SDC_SOURCES := $(wildcard constraints/*.sdc)
 # A speed grade adds the settings of its own folder (FLOW_GRADE, set by its make include)
 FLOW_GRADE ?=
 export FLOW_GRADE
-GRADE_SETTINGS := $(if $(FLOW_GRADE),$(wildcard flow/settings/$(FLOW_GRADE)/*.tcl))
+GRADE_SETTINGS := $(foreach grade,$(FLOW_GRADE),$(wildcard flow/settings/$(grade)/*.tcl))
 FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/repair.tcl flow/kit_rules.tcl flow/settings/kit.tcl flow/settings/rules.tcl \
 	$(GRADE_SETTINGS) $(wildcard tools/hooks/*.tcl)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl

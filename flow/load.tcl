@@ -11,10 +11,13 @@ foreach settings [lsort [glob [file dirname [info script]]/settings/*.tcl]] {
 
 # Grade settings
 # A speed grade builds with release 1.0's settings and overrides, stage by stage, those
-# of its own folder.
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    foreach settings [lsort [glob [file dirname [info script]]/settings/$::env(FLOW_GRADE)/*.tcl]] {
-        source $settings
+# of its own folder. FLOW_GRADE may list several folders, each overriding the one before
+# (the ECO-ready base is "8k60 base").
+if {[info exists ::env(FLOW_GRADE)]} {
+    foreach grade $::env(FLOW_GRADE) {
+        foreach settings [lsort [glob [file dirname [info script]]/settings/$grade/*.tcl]] {
+            source $settings
+        }
     }
 }
 
