@@ -726,3 +726,185 @@ The screen above took 88 ps off release 1.1's slacks. It is not used to find
 further short paths, because cfg_clk paths lose 176 ps. The grade is
 synthesized and placed at its own clocks, so every endpoint is timed at 855,
 1,710 and 1,250 ps from the first placement on.
+
+ECO-ready base
+--------------
+
+Release 1.3 is release 1.2's layout made ready for changes of metal alone. A
+fault found once the masks exist would otherwise need a new set of every mask,
+because releases 1.0 to 1.2 hold no spare cell. Their ID register also reads
+0x01 in all three, because the version field is a constant that synthesis
+folds into the read logic. Release 1.3 keeps release 1.2's function, timing
+targets, outline, pins, SRAMs, port budgets and own targets, and adds spare
+cell groups and a revision field built from tie cells. The next release is
+planned as a metal-only ECO on it, so the spares are chosen now for the
+changes that ECO may have to make. Releases 1.0, 1.1 and 1.2 keep their
+layouts.
+
+Change classes
+~~~~~~~~~~~~~~
+
+The spares are sized for four kinds of change:
+
+=====================  ==========================================  ==============================
+change                 example in this design                      cells it takes
+=====================  ==========================================  ==============================
+next-state logic of a  a record field's select or a saturation     up to about ten gates: NAND2,
+register, up to about  term in ``u_decision``'s record logic       NOR2, AOI21/OAI21,
+ten gates                                                          AOI22/OAI22, XOR2/XNOR2,
+                                                                   inverters, from one or two
+                                                                   groups
+new register under an  a new STATUS bit, or a record bit under     one spare flop, its clock
+existing clock gate    the output buffer's gate                    moved onto the gate's leaf
+                                                                   net, a few gates for its next
+                                                                   state, one or two hold delay
+                                                                   cells
+changed read path in   a new readable bit or a changed field in    AOI22/OAI22 as a 2:1 select,
+``alf_regs``           the read multiplexer                        NAND2/NOR2, inverters
+revision bump          ID[15:8] to the next release                none: each changed bit moves
+                                                                   from one tie cell to the
+                                                                   other
+=====================  ==========================================  ==============================
+
+A new register under the output buffer's gate needs the most hold delay. The
+gate's registers are clocked about 50 ps after the registers' mean, and on one
+grade layout (r23) a record bit there needed two HB2xp67 cells, 94 ps, on its
+D pin. A metal-only change adds no cell, so the delay must come from the
+spares: each group holds two HB2xp67, and the trial change below closes such a
+bit with them.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same cells:
+
+==============  ================  =====  ==================================
+kind            cell              count  note
+==============  ================  =====  ==================================
+inverter        INVx1             2
+buffer          BUFx2             1
+NAND2           NAND2x1           2
+NOR2            NOR2x1            2
+AOI21, OAI21    AOI21x1, OAI21x1  1, 1   3 inputs
+AOI22, OAI22    AOI22x1, OAI22x1  1, 1   4 inputs, padded
+XOR2, XNOR2     XOR2x1, XNOR2x1   1, 1
+hold delay      HB2xp67           2      two gave 94 ps in r23
+flip-flop       SDFHx1            2      the functional registers' scan
+                                         flop, padded
+tie cells       TIELOx1, TIEHIx1  1, 1   tie every input of the group
+==============  ================  =====  ==================================
+
+That is 17 spares and 2 tie cells, about 9 um of row with the padding. A group
+stands in two abutting rows of about 4.5 um each, with the padded cells inside
+the group, each with one free site on either side, and unpadded cells at the
+ends, so the padding rule holds without any other cell's help. The padding
+rule counts signal pins, so the AOI22, the OAI22 and the flops (five signal
+pins each) are padded like every other cell with five or more.
+
+Groups are placed after global placement, when the registers have their
+places. A register may use any group within 25 um (Manhattan) of it, which
+keeps a spare's new wires to a few gcells of M2 to M4. The stage lays a 5 um
+lattice over the area where spares may stand, and picks lattice points one by
+one, each time the one that covers the most registers still without a group
+within 21 um, until every register outside the SRAM pin channels is covered.
+The 4 um kept back is for the registers that detailed placement still moves.
+Spares may stand over the logic band and beside the port registers on the
+west and east edges, but never in an SRAM pin channel, in a pass-through
+fence or in an SRAM halo. A register in a pin channel is not counted, since
+no group may stand there. The band is about 280 x 55 um, so a 25 um reach takes
+about 30 to 40 groups, some 570 to 760 cells, or 1.0% to 1.4% of the placed
+cells. The specification allows 0.5% to 3%, and spares count in the cell
+figure. In the lanes, accumulators and statistics unpack registers, where the
+padding already packs cells tight, a group takes about 2.5 um2 of room that
+the placer must find nearby.
+
+How spares are held
+~~~~~~~~~~~~~~~~~~~
+
+The logic spares' inputs are tied through the group's own tie cells, their
+outputs are open, and they and the tie cells carry ``dont_touch``. A flop with
+a tied clock would be an unclocked register, which the flow's constraint
+check and the sign-off command's constrained check both fail, and a flop with
+``dont_touch`` stops the tree builder. Spare flops are therefore left free of
+``dont_touch``, have their D pins tied and their clocks on the root net of the
+clock that most registers within the group's reach use when they are created:
+``core_clk`` over the band, ``cfg_clk`` beside the AXI registers. The tree
+builder then hangs them on the nearest ungated leaf of that clock. The
+scan stitch takes the spare flops into the 24 chains like any other scan
+flop, so the chains keep their balance within one flop, and a change that
+uses a spare flop leaves it in its chain.
+
+Spares, their tie cells and the revision cells carry a name prefix
+(``spare_`` for the groups, ``rev_tie_`` for the revision cells) and the
+placement status FIXED, the spares from their creation and the revision
+cells from the spare stage on, where they are moved beside their readers. The
+flow's
+clean-ups skip both: the scan stitch removes tie cells that drive nothing,
+which would take the idle half of every revision pair, and the chain order
+removes buffers that drive nothing, which would take every spare buffer. No
+stage after their creation moves, resizes or removes a spare. The spare check
+reads the final layout and fails on a missing or resized spare.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID[15:8] holds the release, major in [15:12] and minor in [11:8]. Release 1.3
+reads 0x13. Releases 1.0 to 1.2 read 0x01, as released.
+
+Each bit comes from an ``alf_rev_bit`` wrapper, a module in a file of its own
+that holds a tie-high and a tie-low cell side by side. The bit's net is on
+the cell that gives its value, and the other cell's output is open. A change
+of the bit moves the net from one cell's output pin to the other's. The pins
+are M1 shapes inside the cells, which the router reaches with a V1 via from
+M2, so the change lies on V1 and M2, with M1 only where the router adds a
+patch at the pin. The two cells abut, so the bit's M2 wire can reach either
+pin within the pair's own width. Synthesis keeps both cells as instantiated
+and does not know their function, so it folds nothing into the read logic.
+The layout flow does no constant propagation, the cells carry ``dont_touch``,
+and the spare stage fixes each pair next to the gate that reads its bit. Each
+tie cell has a simulation model, as the clock gate has.
+
+Scan chains, equivalence and gate-level runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spare flops in the chains, each chain is about three flops longer than in
+release 1.2 and the lengths still differ by at most one. A spare flop shifts
+like any other, its D is tied, so its captured value in test is a known 0 in
+the inverting chain's sense. In functional mode the spare flops feed nothing
+but the next flop's SI, and the logic spares feed nothing, so the equivalence
+and gate-level runs see only the added registers with a constant next state.
+The revision bits are constants in the RTL and in the netlist, so both
+compare as constants.
+
+Hold margin
+~~~~~~~~~~~
+
+The grade's repair aims 8 ps past the hold uncertainty, because the flow's own
+hold reading at input ports was about 4 ps better than the sign-off command's.
+The base keeps 8 ps unless its mended reading is shown to agree with the
+sign-off command's (see the run record on the hold reading).
+
+Output buffer's clock gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's worst setup path (+51.0 ps at SS, r26) runs from ``dec_ready`` to
+the enable of the output buffer's clock gate (``u_decision.u_out_gate``). In
+r26 the gate is a sink of the core tree at leaf level, on a leaf buffer of its
+own below a fourth-level buffer at the east edge, and its gated clock drives
+one buffer that clocks the output buffer's registers. Its clock pin comes 45
+ps ahead of the registers' mean at SS, and every picosecond of that lead comes
+off the ``dec_ready`` path. Later layouts, this one and the metal-only ECO's
+among them, keep the gate at that place in the tree and its lead within 60 ps
+at SS, which leaves the path at least 35 ps. The flow reports the path at
+global placement, after global route and on the final layout.
+
+Trial change
+~~~~~~~~~~~~
+
+Before release, a scratch copy of the final layout takes a trial metal-only
+change, which is recorded and never released: one revision bit moves to its
+other tie cell, one spare gate of each kind is wired to the nets beside it,
+and one spare flop, with hold delay from the spares, joins a record bit's path
+under the output buffer's gate. Only the touched nets are routed, with every
+other wire held, and the sign-off command's frozen check compares the result
+with the base, layer by layer.
