@@ -62,7 +62,7 @@ FLOW_COMMON := flow/load.tcl flow/checks.tcl flow/repair.tcl flow/kit_rules.tcl 
 	$(GRADE_SETTINGS) $(wildcard tools/hooks/*.tcl)
 ROUTE_COMMON := $(FLOW_COMMON) flow/settings/place.tcl flow/settings/scan.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
-.PHONY: all synth floorplan pdn scan_swap global_place scan_stitch detail_place place picture \
+.PHONY: all synth floorplan pdn scan_swap global_place spares scan_stitch detail_place place picture \
 	check_placement cts scan_order cts_repair global_route detail_route route eco finish gds final views \
 	ci clean FORCE
 all: place picture final views
@@ -72,6 +72,7 @@ floorplan: $(RESULTS)/1_floorplan.odb
 pdn: $(RESULTS)/2_pdn.odb
 scan_swap: $(RESULTS)/3_scan_swap.odb
 global_place: $(RESULTS)/4_global_place.odb
+spares: $(RESULTS)/4_1_spares.odb
 scan_stitch: $(RESULTS)/5_scan_stitch.odb
 detail_place: $(RESULTS)/6_detail_place.odb
 place: detail_place
@@ -139,7 +140,14 @@ $(eval $(call content_stamp,global_place,$(RESULTS)/3_scan_swap.odb $(SDC_SOURCE
 $(RESULTS)/4_global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_stage,global_place)
 
-$(eval $(call content_stamp,scan_stitch,$(RESULTS)/4_global_place.odb $(SDC_SOURCES) $(FLOW_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl))
+# The ECO-ready base places its spare cells and revision cells after global placement
+FLOW_SPARES := $(filter base,$(FLOW_GRADE))
+STITCH_INPUT := $(if $(FLOW_SPARES),$(RESULTS)/4_1_spares.odb,$(RESULTS)/4_global_place.odb)
+$(eval $(call content_stamp,spares,$(RESULTS)/4_global_place.odb $(SDC_SOURCES) $(FLOW_COMMON) flow/spares.tcl flow/settings/floorplan.tcl))
+$(RESULTS)/4_1_spares.odb: $(STAMPS)/spares.sum
+	$(call run_stage,spares)
+
+$(eval $(call content_stamp,scan_stitch,$(STITCH_INPUT) $(SDC_SOURCES) $(FLOW_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl))
 $(RESULTS)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
 
@@ -365,6 +373,7 @@ include scripts/ci.mk
 include scripts/signoff/own_checks.mk
 include eco/eco.mk
 include grade/8k60.mk
+include base/src.mk
 
 # Sign-off: release 1.0's layout, the release 1.1 ECO on it and the 8K60 grade, each to GDS
 # and views, then the sign-off command on the three configurations, the own checks and the

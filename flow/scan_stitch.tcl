@@ -2,7 +2,12 @@
 
 source [file dirname [info script]]/load.tcl
 
-read_db $results/4_global_place.odb
+# The ECO-ready base stitches after its spare stage
+if {[info exists spares(enable)] && $spares(enable)} {
+    read_db $results/4_1_spares.odb
+} else {
+    read_db $results/4_global_place.odb
+}
 source [file dirname [info script]]/kit_rules.tcl
 set_wire_estimates
 read_flow_sdc $::env(FLOW_SDC)
@@ -228,8 +233,9 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
 close $chain_file
 
 # Ties left without loads
+# Spare and revision tie cells are fixed and stay, the idle half of a revision pair too.
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isFixed]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -42,3 +42,16 @@ set spares(share_max) 0.03
 # side, from the RTL. Their leaf names start with this prefix, and the spare stage fixes
 # each pair next to the logic that reads it.
 set spares(revision_prefix) rev_tie_
+set spares(revision_cells) 16
+
+# Group rows
+# Cells as kind:index, west to east, south row first. The AOI22, OAI22 and flops have
+# five signal pins and are padded, so they stand inside the second row.
+set spares(rows) {
+    {tie_lo inv:0 inv:1 buf:0 nand2:0 nand2:1 nor2:0 nor2:1 aoi21:0 oai21:0 xor2:0 xnor2:0 hold:0}
+    {tie_hi aoi22:0 oai22:0 flop:0 flop:1 hold:1}
+}
+
+# Spare flop clocks
+# A group's flops take the clock of most registers within its reach.
+set spares(clocks) {core_clk cfg_clk}
