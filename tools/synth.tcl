@@ -61,8 +61,24 @@ read_sdc -read_dir /opt/signoff [dict get $options -sdc]
 # uncertainty. The margin lives only in this script, never in the SDC.
 set_clock_uncertainty -setup [expr {28 + 60}] [get_clocks core_clk]
 
+# Revision cells
+# Both tie cells of every revision bit stay, the idle one without a load, and the bit's
+# net keeps its name and its reader, so the bit can be moved to the other cell in metal
+# alone. A block without revision cells is built as before.
+set revision_cells [get_cells -quiet *.rev_tie_*]
+if {[llength $revision_cells] > 0} {
+    set_dont_touch $revision_cells
+    set_dont_touch [get_nets *.rev_bit_*.tie_*]
+}
+
 # Build
 synthesize -stages $out/stages
+
+# Revision cells kept
+set kept [llength [get_cells -quiet *.rev_tie_*]]
+if {$kept != [llength $revision_cells]} {
+    error "$kept revision cells in the netlist, [llength $revision_cells] expected"
+}
 
 # Term copies
 # Every group of four lanes must keep its own copy of the 20-bit term register. The run
