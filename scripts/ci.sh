@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off of releases 1.0 and 1.1, the 8-lane bench, the model, the layout
+# Landing checks: function sign-off of releases 1.0, 1.1 and 1.3, the 8-lane bench, the model, the layout
 # through detailed placement with its checks, equivalence and the early sign-off run, and the 8K60
 # grade's layout through detailed placement with its early sign-off run
 set -uo pipefail
@@ -10,6 +10,7 @@ steps=(
   "model_checks"
   "function_checks"
   "eco_function_checks"
+  "base_function_checks"
   "lanes8_bench"
   "place"
   "check_placement"
