@@ -152,9 +152,9 @@ foreach row $spares(rows) {
             if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signal_pins }
         }
         set padded [expr {$signal_pins >= $rules(padding_min_signal_pins)}]
-        if {$padded || $previous_padded} {
-            set x [expr {$x + $rules(padding_sites) * $site}]
-        }
+        # The placer keeps padded cells' padding apart too, so two padded cells stand two
+        # sites apart.
+        set x [expr {$x + ($padded + $previous_padded) * $rules(padding_sites) * $site}]
         lappend cells [list $kind $index $master $x]
         set x [expr {$x + [$master getWidth]}]
         set previous_padded $padded
