@@ -161,7 +161,7 @@ Register map
 ===============  ==============  ======  =======================================================
 address          name            access  contents
 ===============  ==============  ======  =======================================================
-0x0000           ID              RO      [31:16] 0xA1F0, [15:8] version 0x01, [7:0] LANES
+0x0000           ID              RO      [31:16] 0xA1F0, [15:8] release (see below), [7:0] LANES
 0x0004           STATUS          RO      see below
 0x0008           ERROR           RW1C    sticky error bits, see below
 0x000C           COMMIT          WO      [0] new-set present; reads return 0
@@ -173,6 +173,12 @@ address          name            access  contents
 0x6000-0x618F    NEW_LUMA        RW      new-set window, luma
 0x6200-0x620F    NEW_CHROMA      RW      new-set window, chroma
 ===============  ==============  ======  =======================================================
+
+The ID register's release field holds the release's major number in [15:12]
+and its minor number in [11:8]. Releases 1.0, 1.1 and 1.2 read 0x01 there, so
+their ID reads 0xA1F0010C with 12 lanes. Release 1.3 reads 0x13 (0xA1F0130C).
+From release 1.3 on, each bit of the field comes from a pair of tie cells in
+the layout, and a metal-only release sets it by moving the bit's connection.
 
 All registers reset to zero on core reset except as noted.
 

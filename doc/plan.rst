@@ -794,29 +794,46 @@ flip-flop       SDFHx1            2      the functional registers' scan
 tie cells       TIELOx1, TIEHIx1  1, 1   tie every input of the group
 ==============  ================  =====  ==================================
 
-That is 17 spares and 2 tie cells, about 9 um of row with the padding. A group
-stands in two abutting rows of about 4.5 um each, with the padded cells inside
-the group, each with one free site on either side, and unpadded cells at the
-ends, so the padding rule holds without any other cell's help. The padding
+That is 17 spares and 2 tie cells. A group stands in two abutting rows, 4.5
+and 4.6 um long, with the padded cells inside the group and unpadded cells at
+the ends, so the padding rule holds without any other cell's help. The placer
+keeps the padding of two padded cells apart too, so they stand two sites
+apart, and a padded cell stands one site from an unpadded one. The padding
 rule counts signal pins, so the AOI22, the OAI22 and the flops (five signal
-pins each) are padded like every other cell with five or more.
+pins each) are padded like every other cell with five or more. The tie-low
+cell drives the 22 inputs of the first row, the tie-high cell the 11 of the
+second.
 
-Groups are placed after global placement, when the registers have their
-places. A register may use any group within 25 um (Manhattan) of it, which
-keeps a spare's new wires to a few gcells of M2 to M4. The stage lays a 5 um
-lattice over the area where spares may stand, and picks lattice points one by
-one, each time the one that covers the most registers still without a group
-within 21 um, until every register outside the SRAM pin channels is covered.
+The stages run in this order: global placement, the spare stage, the scan
+stitch, detailed placement, the trees and the chain order. Groups are placed
+after global placement, when the registers have their places. A register may
+use any group within 25 um (Manhattan, from the register's centre to the
+group's outline) of it, which keeps a spare's new wires to M2 to M4 over a few
+gcells. Spares may stand anywhere in the core but in an SRAM halo, an SRAM pin
+channel or a pass-through fence. An SRAM's pin channel here is all of the row
+west of its pin edge up to the next SRAM or the core's edge, from the bottom
+of the core to the top of the SRAM row, which takes in the 12 um channel and
+the sliver of lane gap beside it. A register in a pin channel is not counted,
+since no group may stand there, and neither is one that global placement left
+over an SRAM, because legalization moves it into the channel.
+
+The stage lays a 5 um lattice over the core and keeps the points where a whole
+group fits on free sites. It then picks points one by one, each time the one
+whose group reaches the most registers still without a group within 21 um,
+until every counted register has one, and it fails if any register is left.
 The 4 um kept back is for the registers that detailed placement still moves.
-Spares may stand over the logic band and beside the port registers on the
-west and east edges, but never in an SRAM pin channel, in a pass-through
-fence or in an SRAM halo. A register in a pin channel is not counted, since
-no group may stand there. The band is about 280 x 55 um, so a 25 um reach takes
-about 30 to 40 groups, some 570 to 760 cells, or 1.0% to 1.4% of the placed
-cells. The specification allows 0.5% to 3%, and spares count in the cell
-figure. In the lanes, accumulators and statistics unpack registers, where the
-padding already packs cells tight, a group takes about 2.5 um2 of room that
-the placer must find nearby.
+On the grade's own global placement this gave 39 groups for 14,090 registers,
+741 cells or 1.41% of the placed cells (a prototype of the stage, before
+release 1.3's figures in the run records). The specification allows 0.5% to
+3%, and spares count in the cell figure. A group needs about 2.5 um2, which the
+placer must find beside it. The greedy pick lands in the densest register
+clusters (lanes, accumulators and the statistics unpack registers), where the
+padding already packs cells, so the run records give the bin density,
+global-route overflow and the named paths with and without spares.
+
+Every register has one group within reach, and a second group is mostly 25 to
+45 um away. A change of ten gates fits one group (twelve logic gates), and a
+larger one takes gates from the next group at the cost of longer wires.
 
 How spares are held
 ~~~~~~~~~~~~~~~~~~~
@@ -849,7 +866,8 @@ Revision field
 ~~~~~~~~~~~~~~
 
 ID[15:8] holds the release, major in [15:12] and minor in [11:8]. Release 1.3
-reads 0x13. Releases 1.0 to 1.2 read 0x01, as released.
+reads 0x13, so the whole ID register reads 0xA1F0130C. Releases 1.0 to 1.2
+read 0x01 in the field, as released (0xA1F0010C).
 
 Each bit comes from an ``alf_rev_bit`` wrapper, a module in a file of its own
 that holds a tie-high and a tie-low cell side by side. The bit's net is on
@@ -858,17 +876,28 @@ of the bit moves the net from one cell's output pin to the other's. The pins
 are M1 shapes inside the cells, which the router reaches with a V1 via from
 M2, so the change lies on V1 and M2, with M1 only where the router adds a
 patch at the pin. The two cells abut, so the bit's M2 wire can reach either
-pin within the pair's own width. Synthesis keeps both cells as instantiated
-and does not know their function, so it folds nothing into the read logic.
-The layout flow does no constant propagation, the cells carry ``dont_touch``,
-and the spare stage fixes each pair next to the gate that reads its bit. Each
+pin within the pair's own width. Synthesis keeps both cells and the bit nets
+with ``dont_touch``, and stops if a revision cell is missing. Without that it
+kept the eight loaded cells and read their nets as signals, but dropped the
+idle eight. In the base's netlist each bit net drives one gate of the read
+path to ``rsp_rdata`` (an AO32 or an inverter). The layout flow does no
+constant propagation, the cells carry ``dont_touch``, and the spare stage
+fixes each pair next to the gate that reads its bit. The testbench reads the
+ID register, and on a copy with the revision set to 0x12 it failed ("ID reads
+a1f0120c"), so the field is checked at RTL and in the gate-level runs. A bump
+to 0x14 moves bits 8, 9 and 10, and to 0x20 bits 8, 9, 12 and 13, each on its
+own pair. Each
 tie cell has a simulation model, as the clock gate has.
 
 Scan chains, equivalence and gate-level runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the spare flops in the chains, each chain is about three flops longer than in
-release 1.2 and the lengths still differ by at most one. A spare flop shifts
+release 1.2 and the lengths still differ by at most one. A spare flop that an
+ECO moves onto a gated leaf stays in its chain, and its SI then sees a clock
+up to 50 ps later than its predecessor's, so the ECO's shift-mode hold is
+read by the sign-off command and mended with the group's delay cells. SDFHx1
+has no reset, so a spare flop that needs one takes a gate for it. A spare flop shifts
 like any other, its D is tied, so its captured value in test is a known 0 in
 the inverting chain's sense. In functional mode the spare flops feed nothing
 but the next flop's SI, and the logic spares feed nothing, so the equivalence
