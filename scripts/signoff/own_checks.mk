@@ -9,6 +9,9 @@ OWN_CHECK_NETLIST = $(if $(FINAL),$(FINAL)/$(DESIGN).v)
 OWN_CHECK_CHAINS = $(if $(RESULTS),$(RESULTS)/scan_chains.txt)
 OWN_CHECK_FLOORPLAN = $(if $(RESULTS),$(RESULTS)/1_floorplan.odb)
 
+# Spare check, turned on by release 1.3's build
+OWN_CHECK_SPARES ?=
+
 # Check and its arguments, one a line
 define OWN_CHECK_LIST
 scan_shift $(OWN_CHECK_NETLIST) $(OWN_CHECK_CHAINS)
@@ -22,6 +25,7 @@ padding $(OWN_CHECK_DEF)
 floorplan_utilization $(OWN_CHECK_FLOORPLAN)
 pass_through $(OWN_CHECK_DEF)
 clock_slew $(OWN_CHECK_DEF)
+$(if $(OWN_CHECK_SPARES),spares $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS))
 endef
 export OWN_CHECK_LIST
 
@@ -50,4 +54,4 @@ own_checks:
 
 # Each check once on an input with a planted fault, which it must fail
 own_checks_faults:
-	tests/own_checks/run_faults.py
+	tests/own_checks/run_faults.py $(if $(OWN_CHECK_SPARES),--base $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS))
