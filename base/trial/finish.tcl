@@ -1,0 +1,75 @@
+# Metal-only trial: netlist, parasitics, timing and routing checks of the spliced layout
+
+set flow_corners {slow fast}
+source [file dirname [info script]]/../../flow/load.tcl
+source [file dirname [info script]]/names.tcl
+
+read_def $::env(TRIAL_DEF)
+source [file dirname [info script]]/../../flow/kit_rules.tcl
+set_wire_estimates
+set ::clock_tree_built 1
+read_flow_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set final $::env(FLOW_FINAL)
+file mkdir $final
+
+# Netlist and parasitics
+# The kit has one set of extraction rules, so both corners get the same SPEF.
+write_verilog -remove_cells $route(fillers) $final/haarlem_alf.v
+extract_parasitics -ext_model_file $platform/$route(extraction_rules)
+foreach corner $flow_corners {
+    write_spef $final/haarlem_alf_$corner.spef
+}
+foreach corner $flow_corners {
+    read_spef -corner $corner $final/haarlem_alf_$corner.spef
+}
+
+# Timing
+report_timing_summary trial
+report_checks -path_delay max -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/trial_setup_paths.rpt
+report_checks -path_delay min -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/trial_hold_paths.rpt
+report_clock_skew > $reports/trial_skew.rpt
+
+# Paths through the edited pins
+# Every pin that an edit named gets its worst setup path at SS and hold path at FF.
+set channel [open $::env(TRIAL_EDITS)]
+set pins {}
+foreach line [split [read $channel] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ni {connect disconnect}} continue
+    set iterm [trial_iterm [lindex $words 1] [lindex $words 2]]
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend pins [$iterm getName]
+    }
+}
+close $channel
+set channel [open $reports/trial_edited_pins.rpt w]
+puts $channel [format "%-70s %10s %10s" pin setup_ss hold_ff]
+foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set hold INF
+    set paths [find_timing_paths -through $pin -path_delay min -corner fast]
+    if {[llength $paths] > 0} {
+        set hold [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    set paths [find_timing_paths -through $pin -path_delay max -corner slow]
+    if {[llength $paths] > 0} {
+        set setup [format %.1f [get_property [lindex $paths 0] slack]]
+    } else {
+        set setup INF
+    }
+    puts $channel [format "%-70s %10s %10s" $name $setup $hold]
+}
+close $channel
+puts [exec cat $reports/trial_edited_pins.rpt]
+
+# Checks
+check_constraints $reports/trial_constraints.rpt
+check_routed_design trial $::env(TRIAL_ROUTE_DRC)
+check_clock_cells
+check_macros
+check_supplies
+flow_finish trial
