@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../
 
 import odb
 
-from common import fail, finish, main
+from common import ROOT, fail, finish, main
 from layout import Layout
 
 CHECK = "plant"
@@ -158,6 +158,30 @@ def pass_through_bypass(layout):
     print(f"plant: {flop.getName()} takes pt_in_data[7] directly")
 
 
+def spare_in_channel(layout):
+    """The first spare flop moved into the middle of the pin channel west of the second
+    table SRAM."""
+    layout.tcl(f"source {os.path.join(ROOT, 'flow/settings/base/spares.tcl')}")
+    prefix = layout.setting("spares(prefix)")
+    flop = min((inst for inst in layout.block.getInsts()
+                if inst.getName().startswith(prefix) and inst.findITerm("CLK") is not None),
+               key=lambda inst: inst.getName(), default=None)
+    if flop is None:
+        fail(CHECK, f"no spare flop ({prefix}*) in the layout")
+    sram = find_inst(layout, "u_cand_table.u_cand_ram1.u_macro").getBBox()
+    channel = round(float(layout.setting("floorplan(pin_channel)")) * layout.dbu)
+    middle = (sram.yMin() + sram.yMax()) // 2
+    row = min(layout.block.getRows(), key=lambda row: abs(row.getOrigin()[1] - middle))
+
+    # The spare is fixed, and the database moves no fixed cell.
+    status = flop.getPlacementStatus()
+    flop.setPlacementStatus("PLACED")
+    flop.setOrient(row.getOrient())
+    flop.setLocation(sram.xMin() - channel // 2, row.getOrigin()[1])
+    flop.setPlacementStatus(status)
+    print(f"plant: {flop.getName()} moved into the pin channel of u_cand_table.u_cand_ram1.u_macro")
+
+
 def run():
     fault, source, out = sys.argv[1:4]
     chain_file = sys.argv[4] if len(sys.argv) > 4 else None
@@ -172,6 +196,7 @@ def run():
         "floorplan_rows": lambda: floorplan_rows(layout),
         "pass_through_fence": lambda: pass_through_fence(layout),
         "pass_through_bypass": lambda: pass_through_bypass(layout),
+        "spare_in_channel": lambda: spare_in_channel(layout),
     }
     edits[fault]()
     if out.endswith(".v"):

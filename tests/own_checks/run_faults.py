@@ -78,8 +78,18 @@ def slew_limit(out):
 
 
 def main():
+    # Release 1.3's layout and chain file, for the spare check, follow --base
+    paths = sys.argv[1:]
+    base = None
+    if "--base" in paths:
+        at = paths.index("--base")
+        base = [os.path.abspath(os.path.join(ROOT, path)) for path in paths[at + 1:at + 3]]
+        del paths[at:at + 3]
+        if len(base) != 2:
+            print("faults: --base needs the base's DEF and its chain file")
+            return 1
     final_def, netlist, chains, floorplan, placed = [os.path.abspath(os.path.join(ROOT, path)) for path in
-                                                     (sys.argv[1:6] if len(sys.argv) > 5 else DEFAULTS)]
+                                                     (paths[:5] if len(paths) > 4 else DEFAULTS)]
     os.makedirs(OUT, exist_ok=True)
     fault = lambda name: os.path.join(OUT, name)
 
@@ -115,6 +125,11 @@ def main():
          lambda: [final_def, "--constraints", slew_limit(fault("constraints_slew"))], "over their limit"),
         ("final layout missing", "slvt_share.py", lambda: [fault("missing.def")], "does not exist"),
     ]
+    if base:
+        base_def, base_chains = base
+        cases.append(("spare flop moved into an SRAM pin channel", "spares.py",
+                      lambda: [plant("spare_in_channel", base_def, fault("spare_in_channel.def")), base_chains],
+                      "keep-out"))
 
     passed = failed = 0
     for number, (name, script, arguments, expected) in enumerate(cases, 1):
