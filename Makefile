@@ -375,6 +375,7 @@ include eco/eco.mk
 include grade/8k60.mk
 include base/src.mk
 include base/base.mk
+include base/trial/trial.mk
 
 # Sign-off: release 1.0's layout, the release 1.1 ECO on it and the 8K60 grade, each to GDS
 # and views, then the sign-off command on the three configurations, the own checks and the

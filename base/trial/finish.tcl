@@ -33,35 +33,35 @@ report_checks -path_delay min -group_path_count $place(path_count) -sort_by_slac
     -fields {slew cap fanout} > $reports/trial_hold_paths.rpt
 report_clock_skew > $reports/trial_skew.rpt
 
-# Paths through the edited pins
-# Every pin that an edit named gets its worst setup path at SS and hold path at FF.
+# Paths through the edited cells
+# Every signal pin of a cell that an edit named gets its worst setup path at SS and hold
+# path at FF.
 set channel [open $::env(TRIAL_EDITS)]
 set pins {}
 foreach line [split [read $channel] \n] {
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 0] ni {connect disconnect}} continue
-    set iterm [trial_iterm [lindex $words 1] [lindex $words 2]]
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-        lappend pins [$iterm getName]
+    foreach iterm [[trial_inst [lindex $words 1]] getITerms] {
+        if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+            lappend pins [$iterm getName]
+        }
     }
 }
 close $channel
+
+proc worst_slack {pin delay corner} {
+    set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner]
+    if {[llength $paths] == 0} {
+        return INF
+    }
+    return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 set channel [open $reports/trial_edited_pins.rpt w]
 puts $channel [format "%-70s %10s %10s" pin setup_ss hold_ff]
 foreach name [lsort -unique $pins] {
     set pin [get_pins $name]
-    set hold INF
-    set paths [find_timing_paths -through $pin -path_delay min -corner fast]
-    if {[llength $paths] > 0} {
-        set hold [format %.1f [get_property [lindex $paths 0] slack]]
-    }
-    set paths [find_timing_paths -through $pin -path_delay max -corner slow]
-    if {[llength $paths] > 0} {
-        set setup [format %.1f [get_property [lindex $paths 0] slack]]
-    } else {
-        set setup INF
-    }
-    puts $channel [format "%-70s %10s %10s" $name $setup $hold]
+    puts $channel [format "%-70s %10s %10s" $name [worst_slack $pin max slow] [worst_slack $pin min fast]]
 }
 close $channel
 puts [exec cat $reports/trial_edited_pins.rpt]
