@@ -766,7 +766,9 @@ revision bump          ID[15:8] to the next release                none: each ch
                                                                    other
 =====================  ==========================================  ==============================
 
-A new register under the output buffer's gate needs the most hold delay. The
+The record's 64 bits and the register map's fields are all in use, so a new
+register reaches the ports only through an existing bit's path, and a metal
+change adds no pin. A new register under the output buffer's gate needs the most hold delay. The
 gate's registers are clocked about 50 ps after the registers' mean, and on one
 grade layout (r23) a record bit there needed two HB2xp67 cells, 94 ps, on its
 D pin. A metal-only change adds no cell, so the delay must come from the
@@ -794,7 +796,8 @@ flip-flop       SDFHx1            2      the functional registers' scan
 tie cells       TIELOx1, TIEHIx1  1, 1   tie every input of the group
 ==============  ================  =====  ==================================
 
-That is 17 spares and 2 tie cells. A group stands in two abutting rows, 4.5
+That is 17 spares and 2 tie cells, all LVT like the functional flops and the
+cells that synthesis maps first, so they do not count against the SLVT share. A group stands in two abutting rows, 4.5
 and 4.6 um long, with the padded cells inside the group and unpadded cells at
 the ends, so the padding rule holds without any other cell's help. The placer
 keeps the padding of two padded cells apart too, so they stand two sites
@@ -917,15 +920,22 @@ Output buffer's clock gate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's worst setup path (+51.0 ps at SS, r26) runs from ``dec_ready`` to
-the enable of the output buffer's clock gate (``u_decision.u_out_gate``). In
-r26 the gate is a sink of the core tree at leaf level, on a leaf buffer of its
-own below a fourth-level buffer at the east edge, and its gated clock drives
-one buffer that clocks the output buffer's registers. Its clock pin comes 45
-ps ahead of the registers' mean at SS, and every picosecond of that lead comes
-off the ``dec_ready`` path. Later layouts, this one and the metal-only ECO's
-among them, keep the gate at that place in the tree and its lead within 60 ps
-at SS, which leaves the path at least 35 ps. The flow reports the path at
-global placement, after global route and on the final layout.
+the enable of the output buffer's clock gate (``u_decision.u_out_gate``). The
+gate is a sink of the core tree at leaf level (on a leaf buffer of its own in
+r26, shared with four other sinks in release 1.3), and its gated clock drives
+a subtree of one buffer level (r26) or two (release 1.3) that clocks the
+output buffer's registers. The tree builder balances
+those registers against the rest, so the gate's clock pin comes ahead of the
+registers' mean arrival by the delay of its own subtree: 45 ps at SS in r26,
+61 ps in release 1.3 (r30). Every
+picosecond of that lead comes off the ``dec_ready`` path. Later layouts, this
+one and the metal-only ECO's among them, keep the gate at leaf level with at
+most two buffer levels below it, and its lead within 65 ps at SS. The flow
+reports the path and the gate's offset from the mean at global placement,
+after global route and on the final layout (``make base_named_paths``). A
+metal-only ECO does not change the tree, so it keeps the lead that the base
+has, and any gate it adds on the ``dec_ready`` path comes off the path's
+slack (+31.6 ps at sign-off on release 1.3, r30).
 
 Trial change
 ~~~~~~~~~~~~
