@@ -498,3 +498,220 @@ otherwise.
      - None to the locked limits (the goal of 9,555 is right for 855 ps).
        The outline is held exactly by the grade's [frozen] check.
      - The sign-off command's frozen check (outline, pins, pin order).
+
+ECO-ready base review
+---------------------
+
+Release 1.3's section of the specification had two reviews. The first read the
+plan for the base with the requirements, release 1.2's records and the sign-off
+command's notes on spares and metal-only changes, and gave rows 64 to 68. The
+second read the base's section alone, with the requirements, before any layout
+work of the base, and gave rows 47 to 63. Rows 69 to 71 answer the findings
+from reading release 1.2, and row 72 was found while building the base.
+Figures are at SS unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - The plan did not say how synthesis is kept from folding the revision
+       bits. If it simplified the read path for a constant, moving a bit's
+       connection would change nothing that firmware reads.
+     - serious
+     - Synthesis keeps both cells of each pair and the bit nets, and stops if
+       a revision cell is missing. Each bit net drives one gate of the read
+       path. The testbench reads the ID register.
+     - The base's synthesis (16 cells kept, each bit net read by an AO32 or an
+       inverter on the way to ``rsp_rdata``), the testbench on a copy with the
+       field set to 0x12 (fails with "ID reads a1f0120c"), the sign-off
+       command's bench, equivalence and gate-level runs on the base (r30), and
+       the trial's moved bit (r29).
+   * - 48
+     - A new record bit has no port, and a metal change adds no pin.
+     - minor
+     - The specification says that the record and the register map have no
+       free bit, so a new register reaches the ports only through an existing
+       bit's path.
+     - The trial (r29), whose spare flop joins a record bit's path.
+   * - 49
+     - A spare flop moved onto a gated leaf stays in its chain, and its SI
+       then sees a clock up to 50 ps later than its predecessor's, so shift
+       hold may fail there.
+     - serious
+     - The specification says so. The ECO's shift-mode hold is read by the
+       sign-off command and mended with the group's delay cells.
+     - Shift-mode hold at FF on the trial (r29).
+   * - 50
+     - The hold delay for a new register under the output gate (94 ps in r23)
+       was taken from another layout, with no margin and no threshold flavour
+       for the spares.
+     - moderate
+     - Spares are LVT. The trial measures the need on the base's own layout
+       at FF with the 8 ps margin, and closes it with spares.
+     - The trial's hold at FF in both modes (r29).
+   * - 51
+     - The greedy pick puts groups into the densest register clusters, where
+       padding already packs the cells, and nothing measured the cost.
+     - moderate
+     - The run record compares bin density, global-route overflow and the
+       named paths with and without spares.
+     - r30 against r25e: cell density of the 5.7 um bins p99 0.617 to 0.643,
+       worst 0.634 to 0.661; global-route overflow 62 to 92 edges (release
+       1.0: 624); setup at sign-off +51.0 to +22.3 ps.
+   * - 52
+     - The cover gives each register one group within reach, while a change
+       of more than one group's gates needs a second.
+     - note
+     - The specification says that a larger change takes the next group, at
+       25 to 45 um, at the cost of longer wires.
+     - The spare check's distances (r30).
+   * - 53
+     - The cover might never end, the north edge seemed left out, and reach
+       was not judged on the final layout.
+     - moderate
+     - Groups may stand anywhere in the core but halos, pin channels and
+       fences. The stage fails on any register it cannot reach, and the spare
+       check judges 25 um on the final layout.
+     - The spare stage's log (37 groups, no register left), the spare check
+       on r30 (worst 21.2 um, 95th percentile 17.3 um).
+   * - 54
+     - A spare flop's tied D pin might be an unconstrained endpoint, 700 spare
+       outputs are open, and each tie cell drives many inputs.
+     - moderate
+     - Tied pins are constants to the timer, not endpoints. The tie-low cell
+       drives 22 inputs and the tie-high cell 11.
+     - The flow's constraint check after the spare stage, the sign-off
+       command's constrained, structure and electrical checks on r30 (no
+       fanout limit in Liberty or the SDC).
+   * - 55
+     - Spare flops carry no ``dont_touch``, so repair could resize them.
+     - minor
+     - The spare check fails on any spare that is missing, moved out of its
+       group or of another size.
+     - The spare check on r30 and r31, and its planted fault.
+   * - 56
+     - The order of the spare stage, the stitch and detailed placement was
+       not given.
+     - minor
+     - The specification gives the order: global placement, spares, scan
+       stitch, detailed placement, trees, chain order.
+     - The own scan check on r30 (24 chains of 596 to 597 flops shift).
+   * - 57
+     - The layers of a revision change were not fixed, and a bump may move
+       several bits.
+     - moderate
+     - The specification names V1 and M2, with M1 where the router patches a
+       pin, and the bits that the next bumps move.
+     - The trial's layer list in its frozen check (r29).
+   * - 58
+     - An ECO wire of 25 um may climb onto M6 or M7, where the reserved
+       tracks and trunks are.
+     - moderate
+     - The trial routes the touched nets with every other wire held and the
+       reserved tracks loaded.
+     - The own reserved-track and trunk checks on the trial (r29).
+   * - 59
+     - The trial had no pass criteria and no make target.
+     - minor
+     - ``make base_trial`` runs it, and its sign-off configuration names the
+       checks. It changes function, so equivalence and the testbench are not
+       run on it.
+     - r29.
+   * - 60
+     - SDFHx1 has no reset, and the ID values by release were not given.
+     - minor
+     - The specification says that a spare flop that needs a reset takes a
+       gate for it, and the interface specification gives the ID value of
+       every release.
+     - The testbench's ID check on the base's copy (0xA1F0130C).
+   * - 61
+     - Group counts and shares in the specification were estimates, some
+       wrong.
+     - minor
+     - The specification gives the prototype's figures and the run records
+       the base's.
+     - r30 (37 groups, 703 spares and ties, 1.41% of the placed cells).
+   * - 62
+     - The rule for keeping the 8 ps hold margin could not be checked.
+     - minor
+     - The margin stays 8 ps, because the flow's and the sign-off command's
+       extraction still differ (row 69).
+     - r28, and hold at sign-off on r30 (+6.0 ps at FF).
+   * - 63
+     - The output gate's lead was reported but never bounded.
+     - moderate
+     - The specification bounds the lead at 65 ps and the subtree at two
+       levels, and the flow prints the gate's offset with the path.
+     - The named paths on r30 (gate 60.9 ps ahead of the mean, path +22.4 ps
+       in the flow, +31.6 ps at sign-off).
+   * - 64
+     - Spares as first planned would stop or vanish in the flow: a tied clock
+       is an unclocked register, the stitch removes unloaded tie cells, the
+       chain order removes unloaded buffers.
+     - serious
+     - Spare flops are clocked and chained, spares and revision cells are
+       fixed and named, and the clean-ups skip fixed cells.
+     - The flow's checks, the sign-off command's constrained check and the
+       own scan and spare checks on r30.
+   * - 65
+     - A new register under a clock gate needs hold delay that the mix
+       lacked.
+     - serious
+     - Each group holds two HB2xp67.
+     - The trial (r29).
+   * - 66
+     - The trial's route would not hold the other wires, and base_layers
+       would not see it.
+     - serious
+     - Only the touched nets are routed, with every other net held, and the
+       frozen check lists layers.
+     - r29.
+   * - 67
+     - Answers to release 1.2's findings could change the released layouts.
+     - serious
+     - Every flow change of the base stands behind a setting that releases
+       1.0 to 1.2 leave unset.
+     - The DEFs of releases 1.0 to 1.2 against r26 on the clean run (r31).
+   * - 68
+     - CI time was last measured under load.
+     - minor
+     - CI adds only the base's model tests and design and bench checks, and
+       is timed on a quiet machine.
+     - The CI timing in the README.
+   * - 69
+     - The flow reads hold at input ports about 4 ps better than the sign-off
+       command, and the 8 ps margin rests on that unexplained gap.
+     - moderate
+     - The gap is mostly extraction (4.0 ps of r22's 4.2 ps on one path) and
+       partly the choice of the input delays' reference register before the
+       parasitics are read. No flow setting brought the two within 0.5 ps, so
+       the margin stays 8 ps.
+     - r28.
+   * - 70
+     - The clock gate hook's copy branch is set by no configuration.
+     - note
+     - The tools README says so. Every release builds its trees with single
+       gates.
+     - The tools README.
+   * - 71
+     - The grade's worst path ends at the output buffer's gate, and nothing
+       said how much lead the gate may take.
+     - moderate
+     - The specification places the gate and bounds its lead (row 63).
+     - The named paths on r30.
+   * - 72
+     - The grade's synthesis reads constraints/8k60/flow.sdc, whose port,
+       margin and scan files synthesis may not read from that folder, so
+       release 1.2 and the base were synthesized without port budgets.
+     - minor
+     - Left as is: reading them would change release 1.2's netlist, and the
+       base is synthesized as the grade is, so the two compare. The layout
+       flow and the sign-off command read the whole SDC.
+     - The synthesis logs of releases 1.2 and 1.3 (four warnings that a
+       sourced file was not read).
