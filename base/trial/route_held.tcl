@@ -69,12 +69,27 @@ foreach net [$block getNets] {
 puts "route_held: $held nets held, $routed nets to route"
 
 # Routes
-# The touched nets stay on the clock leaves' layers, so the change leaves M6 and M7 alone.
-route_nets_on_layers [dict keys $touched] $rules(leaf_bottom) $rules(leaf_top)
+# The touched nets first stay on M2 and M3, so the masks from V3 up are kept. If the
+# router leaves markers there, their wires go and they are routed again on the clock
+# leaves' layers, up to M5.
 foreach {layer share} $route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+foreach top [list M3 $rules(leaf_top)] {
+    route_nets_on_layers [dict keys $touched] $rules(route_bottom) $top
+    global_route -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+    set channel [open $out/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "route_held: touched nets on $rules(route_bottom) to $top, $markers router markers"
+    if {$markers == 0} break
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 
 write_def $out/routed.def

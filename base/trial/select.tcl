@@ -343,10 +343,17 @@ if {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1} {
 } else {
     error "revision pair $stem drives no net"
 }
+# The idle cell's own net, if it has one, goes to the cell that gives up the bit, so the
+# pair keeps one loaded and one idle output as the base has them.
 set bit_name [plain_name [$bit_net getName]]
+set idle_net [[$to findITerm $to_pin] getNet]
 note "revision bit [plain_name $stem]: net $bit_name moves from [plain_name [$from getName]] to [plain_name [$to getName]]"
-unwire $from $from_pin
 wire $to $to_pin $bit_name
+if {$idle_net ne "NULL"} {
+    wire $from $from_pin [plain_name [$idle_net getName]]
+} else {
+    unwire $from $from_pin
+}
 dict set busy [$bit_net getName] 1
 lappend plan [list revision [plain_name [$to getName]] "$to_pin drives $bit_name" "was [plain_name [$from getName]]"]
 
