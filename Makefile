@@ -377,23 +377,28 @@ include base/src.mk
 include base/base.mk
 include base/trial/trial.mk
 
-# Sign-off: release 1.0's layout, the release 1.1 ECO on it and the 8K60 grade, each to GDS
-# and views, then the sign-off command on the three configurations, the own checks and the
-# views against the block on the three layouts; each always runs, and any one failing fails
-# the target. The sign-off runs go one after the other, because two side by side came near
-# the machine's 48 GB and one was killed when other jobs shared it.
+# Sign-off: release 1.0's layout, the release 1.1 ECO on it, the 8K60 grade and the
+# ECO-ready base, each to GDS and views, then the sign-off command on the four
+# configurations, the own checks and the views against the block on the four layouts;
+# each always runs, and any one failing fails the target. The sign-off runs go one after
+# the other, because two side by side came near the machine's 48 GB and one was killed
+# when other jobs shared it.
 .PHONY: signoff
-signoff: final views eco_final eco_views grade_final grade_views
+signoff: final views eco_final eco_views grade_final grade_views base_final base_views
 	status=0; \
 	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
 		--out build/signoff/haarlem_alf-eco || status=1; \
 	signoff run signoff/haarlem_alf_8k60.toml -D eco_build=$(ECO_BUILD) -D grade_build=$(GRADE_BUILD) \
 		--out build/signoff/haarlem_alf-8k60 || status=1; \
+	signoff run signoff/haarlem_alf_8k60_base.toml -D grade_build=$(GRADE_BUILD) -D base_build=$(BASE_BUILD) \
+		--out build/signoff/haarlem_alf-8k60-base || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	$(MAKE) --no-print-directory grade_own_checks || status=1; \
+	$(MAKE) --no-print-directory base_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \
 	$(MAKE) --no-print-directory eco_views_check || status=1; \
 	$(MAKE) --no-print-directory grade_views_check || status=1; \
+	$(MAKE) --no-print-directory base_views_check || status=1; \
 	exit $$status
