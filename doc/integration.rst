@@ -99,6 +99,97 @@ as below, into ``build/8k60/views``, and ``make grade_views_check`` compares
 them with the grade's layout. The grade's run records are
 ``runs/r21_8k60_closure.rst`` and ``runs/releases.rst``.
 
+Release 1.3, the ECO-ready base
+-------------------------------
+
+Release 1.3 is release 1.2's function at 855 ps, laid out again in the same
+outline with the same pins, with spare cells for a later metal-only ECO and an
+ID register whose release field is set in metal. The top takes it into
+release 1.2's place. What changes for the top:
+
+=================================  ======================  ======================
+item                               release 1.2             release 1.3
+=================================  ======================  ======================
+clocks, port budgets, SRAMs,       as above                the same
+supplies, reserved tracks
+outline, pins, pin order           release 1.1's           the same, checked by
+                                                           the base's sign-off
+                                                           against release 1.2's
+                                                           DEF
+ID register                        0xA1F0010C              0xA1F0130C
+placement, clock tree, routing     new in release 1.2      new
+spare cells                        none                    37 groups, 703 cells
+scan chains                        24, 593 to 594 flops    24, 596 to 597 flops
+=================================  ======================  ======================
+
+The tree is new, so the top balances each copy to release 1.3's own arrival.
+From release 1.3's views (``make base_clock_latency``, run r30), in ps, clock
+port to register clock pins (the spare flops among them), derates off:
+
+======  =========  =========  =======  ========  =======
+corner  clock      registers  mean     earliest  latest
+======  =========  =========  =======  ========  =======
+SS      core_clk   13,201     258.1    222.2     279.6
+SS      cfg_clk    96         243.8    229.3     246.8
+SS      fab_clk    1,028      167.4    151.6     169.7
+TT      core_clk   13,201     192.9    167.1     214.0
+TT      cfg_clk    96         175.5    165.4     178.2
+TT      fab_clk    1,028      128.4    115.7     132.1
+FF      core_clk   13,201     156.6    135.4     179.4
+FF      cfg_clk    96         136.6    129.1     139.1
+FF      fab_clk    1,028      107.3    96.4      110.7
+======  =========  =========  =======  ========  =======
+
+The core_clk mean is 14.9 ps later than release 1.2's at SS, 11.3 ps at TT and
+9.1 ps at FF. The SRAM clock pins lead the register mean by 63.0 to 77.4 ps
+at SS.
+
+Spare cells
+~~~~~~~~~~~
+
+Every group holds the same 17 spares and two tie cells, in two abutting rows
+about 4.6 um long. All are LVT and carry the placement status FIXED.
+
+==============  ==========================  =====  ================================
+kind            cell                        count  held as
+==============  ==========================  =====  ================================
+inverter        INVx1_ASAP7_75t_L           2      inputs tied, output open
+buffer          BUFx2_ASAP7_75t_L           1      inputs tied, output open
+NAND2, NOR2     NAND2x1, NOR2x1             2, 2   inputs tied, outputs open
+AOI21, OAI21    AOI21x1, OAI21x1            1, 1   inputs tied, outputs open
+AOI22, OAI22    AOI22x1, OAI22x1            1, 1   inputs tied, outputs open
+XOR2, XNOR2     XOR2x1, XNOR2x1             1, 1   inputs tied, outputs open
+hold delay      HB2xp67_ASAP7_75t_L         2      inputs tied, outputs open
+flip-flop       SDFHx1_ASAP7_75t_L          2      D tied, clocked by an ungated
+                                                   core_clk leaf, in a scan chain
+tie             TIELOx1, TIEHIx1            1, 1   drive the group's inputs
+==============  ==========================  =====  ================================
+
+Cells are named ``spare_gNN_KIND_K`` (``spare_g07_nand2_1``), the ties
+``spare_gNN_tie_lo`` and ``spare_gNN_tie_hi`` on nets ``spare_gNN_lo`` and
+``spare_gNN_hi``. ``build/8k60_base/reports/spares.rpt`` lists each group's
+place. The groups stand over the logic band and in the east margin beside the
+SRAM column, never in an SRAM halo, pin channel or pass-through fence, so
+every register outside the SRAM pin channels has a group within 25 um (21.2
+um at worst on r30).
+
+A metal-only change may take any spare's inputs off its tie net and its
+output onto logic, move a spare flop's clock onto a gated leaf, and move a
+revision bit (below). It adds, moves and resizes no cell. The spare flops are
+in the scan chains, so one that a change uses stays where it is in its chain,
+and the tester's chain lengths do not change.
+
+Release field
+~~~~~~~~~~~~~
+
+Each bit of ID[15:8] is the output of a pair of tie cells,
+``u_regs.rev_bit_N.rev_tie_hi`` and ``rev_tie_lo``, which abut in one row
+beside the gate that reads the bit. The bit's net is on the cell that gives
+its value. A metal-only release sets a bit by moving the net to the other
+cell's pin, a change on V1 and M2. The interface specification gives the
+values by release.
+
+
 Views
 -----
 
