@@ -169,12 +169,6 @@ if {[dict size $groups] == 0} {
     error "no spare cells named $spares(prefix)g*"
 }
 
-proc group_of {inst} {
-    global spares
-    regexp "^$spares(prefix)g(\\d+)_" [$inst getName] -> group
-    return $group
-}
-
 # Spare cells stay free until used.
 set used {}
 proc take_spare {group kind} {
@@ -358,29 +352,25 @@ dict set busy [$bit_net getName] 1
 lappend plan [list revision [plain_name [$to getName]] "$to_pin drives $bit_name" "was [plain_name [$from getName]]"]
 
 # Output buffer's clock gate
-# Its leaf nets are the leaves below its gated clock, and its registers the record bits
-# on them.
+# Its leaf nets are found by walking from its gated clock through the tree's buffers,
+# and its registers are the record bits on them.
 set gate [trial_inst u_decision.u_out_gate.u_icg]
 set gate_leaves {}
-foreach entry [clock_nets] {
-    lassign $entry net clock kind gated
-    if {$kind ne "leaf"} continue
+set records {}
+set pending [list [[$gate findITerm GCLK] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match u_decision.out_record* [plain_name [$inst getName]]]} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
             dict set gate_leaves [$net getName] $net
-            break
-        }
-    }
-}
-set records {}
-dict for {name net} $gate_leaves {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match u_decision.out_record* [plain_name [$inst getName]]] && [$iterm getMTerm] ne "NULL"
-            && [[$iterm getMTerm] getName] eq "CLK"} {
-            lappend records [list $inst [centre $inst]]
+            if {[string match u_decision.out_record* [plain_name [$inst getName]]]} {
+                lappend records [list $inst [centre $inst]]
+            }
         }
     }
 }
@@ -422,7 +412,6 @@ foreach key [array names spare *,flop] {
     }
 }
 lassign $best flop record gap
-set flop_group [group_of $flop]
 dict set used [$flop getName] 1
 
 set state_net [next_state_net $record]
