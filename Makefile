@@ -294,7 +294,7 @@ $(eval $(call content_stamp,picture_final,$(FINAL_DEF) flow/picture_layout.py))
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sum
 	@mkdir -p $(LOGS)
 	$(PYTHON) flow/picture_layout.py --view layout --def $(FINAL_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
-		--out $@ 2>&1 | tee $(LOGS)/picture_final.log
+		$(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) --out $@ 2>&1 | tee $(LOGS)/picture_final.log
 	@test -s $@
 
 # Highlights are drawn only by the GUI, which runs offscreen here.

@@ -6,7 +6,7 @@ BASE_GRADE := 8k60 base
 BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) FLOW_GRADE="$(BASE_GRADE)" \
 	RTL_FILES=$(BASE_SRC)/rtl/files.f SDC_SOURCES="$(GRADE_SDC_SOURCES)" \
 	FLOW_SDC=constraints/$(GRADE)/flow.sdc VIEWS_SDC=constraints/$(GRADE)/func.sdc \
-	OWN_CHECKS_DIR=$(BASE_BUILD)/own_checks OWN_CHECK_SPARES=1
+	OWN_CHECKS_DIR=$(BASE_BUILD)/own_checks OWN_CHECK_SPARES=1 PICTURE_MARK=spare_
 
 .PHONY: base_synth base_place base_route base_final base_views base_own_checks base_views_check base_named_paths \
 	base_clock_latency base_pictures base_path_excerpts base_hold_classes

@@ -162,7 +162,45 @@ def layout_picture(args):
         image = image * (1 - share) + colour(tint) * share
         print(f"picture_layout: {'/'.join(names)} cover {100 * cover.mean():.0f}% of the pixels on average")
     print(f"picture_layout: {counts['cells']} cells and {counts['srams']} SRAMs drawn")
+    if args.mark:
+        image = mark_groups(image, box, args.def_file, args.mark)
     write_png(image, args.out)
+
+
+# Groups of cells whose names start with a prefix and a group number (spare_g07_...),
+# outlined on the finished picture
+def mark_groups(image, box, def_file, prefix):
+    pattern = re.compile(r"^\s*-\s+" + re.escape(prefix) + r"(g\d+)_\S+\s+(\S+)\s.*?\+\s+(?:FIXED|PLACED|FIRM)\s+"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = None
+    groups = {}
+    with open(def_file) as reader:
+        for line in reader:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = pattern.match(line)
+            if match:
+                name, _, x, y = match.groups()
+                x, y = float(x) / units, float(y) / units
+                left, bottom, right, top = groups.get(name, (x, y, x, y))
+                groups[name] = (min(left, x), min(bottom, y), max(right, x + 1.35), max(top, y + 0.27))
+    if not groups:
+        fail(f"no cell named {prefix}g<number>_ in {def_file}")
+    height, width, _ = image.shape
+    tint = colour("#ffd400")
+    for left, bottom, right, top in groups.values():
+        x0 = int((left - box.left) / box.width() * width) - 3
+        x1 = int((right - box.left) / box.width() * width) + 3
+        y0 = int((box.top - top) / box.height() * height) - 3
+        y1 = int((box.top - bottom) / box.height() * height) + 3
+        x0, y0 = max(x0, 0), max(y0, 0)
+        x1, y1 = min(x1, width - 1), min(y1, height - 1)
+        for x_edge in (x0, x0 + 1, x1 - 1, x1):
+            image[y0:y1 + 1, x_edge] = tint
+        for y_edge in (y0, y0 + 1, y1 - 1, y1):
+            image[y_edge, x0:x1 + 1] = tint
+    print(f"picture_layout: {len(groups)} groups of {prefix} cells outlined")
+    return image
 
 
 # Congestion report: one entry per gcell edge over the adjusted capacity
@@ -221,6 +259,7 @@ def main():
     parser.add_argument("--view", choices=["layout", "congestion"], required=True)
     parser.add_argument("--congestion")
     parser.add_argument("--width", type=int, help="pixels across, 640 for the layout and 800 for congestion by default")
+    parser.add_argument("--mark", help="outline the groups of cells named PREFIXg<number>_...")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.width is None:
