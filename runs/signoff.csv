@@ -27,6 +27,20 @@ haarlem_alf-8k60,setup_slack_ns,0.050997
 haarlem_alf-8k60,synth_cells,39717
 haarlem_alf-8k60,timed_endpoints,47319
 haarlem_alf-8k60,wire_length_um,644872
+haarlem_alf-8k60-base,bench_ctu_cycles,9496
+haarlem_alf-8k60-base,cell_area_um2,8903.39
+haarlem_alf-8k60-base,core_area_um2,39424.3
+haarlem_alf-8k60-base,die_area_um2,41262.6
+haarlem_alf-8k60-base,excepted_endpoints,12
+haarlem_alf-8k60-base,exceptions,5
+haarlem_alf-8k60-base,hold_slack_ns,0.006038
+haarlem_alf-8k60-base,max_delays_ns,8.815
+haarlem_alf-8k60-base,period_ns,0.855
+haarlem_alf-8k60-base,power_mw,80.2866
+haarlem_alf-8k60-base,setup_slack_ns,0.022305
+haarlem_alf-8k60-base,synth_cells,39819
+haarlem_alf-8k60-base,timed_endpoints,47379
+haarlem_alf-8k60-base,wire_length_um,648384
 haarlem_alf-eco,bench_ctu_cycles,9496
 haarlem_alf-eco,cell_area_um2,8772.95
 haarlem_alf-eco,core_area_um2,39424.3
