@@ -96,6 +96,14 @@ r26    9f04e61    make signoff on a   +51.0     0.0       +7.5      62        0 
 r27    9f04e61    release run on the  +51.0     0.0       +7.5      n/a       0      SIGNOFF PASS, 30 passed,      ``r26_release_1_2.rst``
                   grade (r25e build,                                                 nothing pending
                   r26's DEF)
+r28    r26's      hold reading at     n/a       n/a       +7.7      n/a       n/a    flow and sign-off apart by    ``r28_hold_reading.rst``
+       layout     an input port                           (flow)                     extraction, margin kept 8 ps
+r29    4130e5b    metal-only trial    n/a       n/a       n/a       n/a       0      0 cells added, moved or       ``r29_metal_trial.rst``
+                  on r30's layout                                                    resized; frozen with
+                                                                                     base_layers passed
+r30    0ac2717    release 1.3 to      +22.3     0.0       +6.0      92        0      56,903 cells, 703 spares      ``r30_base_build.rst``
+                  GDS, views and                                                     (1.41%), 1,485 hold cells;
+                  sign-off                                                           SIGNOFF PASS, 29 passed
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which
