@@ -175,7 +175,12 @@ um at worst on r30).
 
 A metal-only change may take any spare's inputs off its tie net and its
 output onto logic, move a spare flop's clock onto a gated leaf, and move a
-revision bit (below). It adds, moves and resizes no cell. The spare flops are
+revision bit (below). It adds, moves and resizes no cell. The trial change on
+release 1.3's layout (r29) used one spare of every kind from one group, with
+every other net held: its new wire lay on M2 and M3, the touched nets lost
+their old wire on M4 and M5, and nothing from V5 up changed, so the reserved
+tracks, the trunks and the M6 to M9 masks of a metal-only release stay as
+release 1.3 has them. The spare flops are
 in the scan chains, so one that a change uses stays where it is in its chain,
 and the tester's chain lengths do not change.
 
