@@ -946,4 +946,8 @@ other tie cell, one spare gate of each kind is wired to the nets beside it,
 and one spare flop, with hold delay from the spares, joins a record bit's path
 under the output buffer's gate. Only the touched nets are routed, with every
 other wire held, and the sign-off command's frozen check compares the result
-with the base, layer by layer.
+with the base, layer by layer. On release 1.3's layout (r29) every kind was
+reached and routed from one group, the new flop closed hold with one of the
+group's two HB2xp67, and nothing from V5 up changed. A touched net is routed
+again whole, so its old wire on M4 and M5 goes too, and a spare taken off its
+ties makes the group's tie nets touched nets as well.
