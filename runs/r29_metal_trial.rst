@@ -185,7 +185,7 @@ list now names V5 to M9, the tie-high cell takes over the idle tie-low
 cell's one-pin net (``_41749_``) as the base has it, and the route tries M2
 and M3 first. The first sign-off run on r29b was killed by the kernel for
 memory 5 minutes in, while two other sign-off runs and their gate-level
-builds shared the machine, and it was run again.
+builds ran on the machine, and it was run again.
 
 The trial changes the function on purpose, so the function and logic checks
 (bench, gate-level runs, equivalence, RTL match, structure, crossings) were
