@@ -104,6 +104,16 @@ r29    4130e5b    metal-only trial    n/a       n/a       n/a       n/a       0 
 r30    0ac2717    release 1.3 to      +22.3     0.0       +6.0      92        0      56,903 cells, 703 spares      ``r30_base_build.rst``
                   GDS, views and                                                     (1.41%), 1,485 hold cells;
                   sign-off                                                           SIGNOFF PASS, 29 passed
+r31    493ed0c    make signoff on a   +22.3     0.0       +6.0      92        0      1.0 to 1.3: SIGNOFF PASS,     ``r31_release_1_3.rst``
+                  clean checkout,                                                    identical to r26 and r30;
+                  four releases                                                      1.3 views check fails at
+                                                                                     axi_arvalid
+r32    0ac2717    release run on      +22.3     0.0       +6.0      n/a       0      SIGNOFF PASS, 30 passed,      ``r31_release_1_3.rst``
+                  release 1.3 (r30                                                   nothing pending
+                  build)
+r33    493ed0c    release run on      +22.3     0.0       +6.0      n/a       0      SIGNOFF PASS, 30 passed,      ``r31_release_1_3.rst``
+                  release 1.3 (r31                                                   nothing pending
+                  build)
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

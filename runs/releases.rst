@@ -6,6 +6,45 @@ which rebuilds every earlier release too. The README's table gives the main
 figures of each. This file keeps the longer account of each release, newest
 first.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 8K60 grade laid out again as the base of a metal-only
+ECO: release 1.1's function at 855 ps with release 1.2's outline, pins,
+SRAMs, budgets and own targets, 37 groups of spare cells and an ID register
+whose release field (0x13) comes from pairs of tie cells (specification,
+ECO-ready base). Its RTL is release 1.1's patched copy with one more patch
+(``base/rtl.patch``), and the bench and model carry the new ID value as
+patches of their own. It is laid out with the grade's settings and those of
+``flow/settings/base/``, whose spare stage runs after global placement. Its
+sign-off configuration is ``signoff/haarlem_alf_8k60_base.toml``, whose frozen
+table holds the outline, pins, pin order and ports to release 1.2's DEF.
+``make base_final base_views`` builds it into ``build/8k60_base``.
+
+The base's section was reviewed twice before layout work (design review rows
+47 to 68), and rows 69 to 72 answer the findings from reading release 1.2.
+Its first layout (r30) met 855 ps and its own targets, with the spares taking
+1.41% of the placed cells and every register within 21.2 um of a group. The
+spares raised the densest bins' cell density by about 3 points and the
+global-route overflow from 62 to 92 edges. Setup fell from +51.0 to +22.3 ps,
+the two worst paths each carrying a hold cell that the tree stage's repair
+put there. A trial metal-only change on it (r29) used one spare of each kind,
+a spare flop with one of its group's delay cells and a revision bit, routed
+41 nets with every other wire held, and passed the frozen check with
+base_layers and nothing from V5 up changed.
+
+Release 1.3 is commit 493ed0c. ``make signoff`` on a clean clone of it (r31)
+rebuilt all four layouts, releases 1.0 to 1.2 identical to r26's and release
+1.3 identical to r30's, and gave **SIGNOFF PASS** on each of the four
+configurations (release 1.3: 29 passed, frozen, goals and record among them).
+The own checks passed on each layout (11 of 11 on release 1.3, the spare check
+among them). The views check passed on releases 1.0 to 1.2; on release 1.3
+its timing models ask 2.6 to 5.2 ps more hold at ``axi_arvalid``'s falling
+edge than the block, against 2 ps allowed, which stays a listed miss
+(``runs/r31_release_1_3.rst``). The sign-off command's release run on r31's
+build (``--release``, r33) gave **SIGNOFF PASS** with nothing pending (30
+passed, lock and record among them).
+
 Release 1.2
 -----------
 
