@@ -715,3 +715,229 @@ Figures are at SS unless a row says otherwise.
        flow and the sign-off command read the whole SDC.
      - The synthesis logs of releases 1.2 and 1.3 (four warnings that a
        sourced file was not read).
+
+Metal-only change review
+------------------------
+
+Release 1.4's plan, a metal-only change on release 1.3's layout for ERROR bit 5
+and the release field 0x14, was reviewed once by one reviewer who had the
+requirements, the plan and release 1.3's documents, register RTL, trial record
+and sign-off configurations, and gave rows 73 to 78. The specification's
+section on the change and the interface text were then reviewed once more,
+before the RTL patch and any layout work, with the requirements and those
+texts alone, working the cases through them, and gave rows 79 to 96.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 73
+     - An unmapped access passed to the core just before a cfg reset alone is
+       performed there and its answer dropped, so a bit defined by the SLVERR
+       answer would disagree with the hardware, and only a core reset was
+       tested.
+     - serious
+     - The bit is set when the core performs an unmapped access. The interface
+       gives its outcome under each reset, and the new case resets cfg alone
+       with an unmapped access already passed to the core and reads ERROR in
+       the first cycle after the window.
+     - The ``unmapped`` case on the patched copy, at RTL and on the changed
+       netlist (the sign-off command's bench and gate-level checks).
+   * - 74
+     - A net that loses a pin and keeps its old wire shorts the pin to its new
+       net (a revision bit's via on the idle tie cell, a tie wire on a used
+       spare's input).
+     - serious
+     - A net that loses a pin loses the wire that served only that pin, or is
+       routed again whole. Only nets that gain pins and lose none keep their
+       wire.
+     - The sign-off command's routing and LVS checks on release 1.4, and the
+       edit stage's kept-wire check.
+   * - 75
+     - A spare term ORed into the response differs from an RTL that reads bit
+       5 through the read multiplexer, which gives RATE priority over ERROR,
+       in states where two decodes are set. The equivalence check starts from
+       such states.
+     - serious
+     - The RTL patch ORs the term in at the response register, as the edit
+       does, and the edited netlist is proved equal to the patched RTL before
+       any routing.
+     - The equivalence run of the edit stage and the sign-off command's equiv
+       check.
+   * - 76
+     - The DRC deck checks a sample of the windows, so the new metal can go
+       unchecked, as a strip of the trial did.
+     - moderate
+     - Further draws of the drc check run until every window under a touched
+       net's bounding box has been checked, and the seeds and windows are
+       recorded.
+     - Release 1.4's run record.
+   * - 77
+     - A rerouted-nets goal taken from the edit list's lines is too low,
+       because the group tie nets and other nets that lose pins are routed
+       too.
+     - moderate
+     - The goal is the edit step's touched nets, those that gain or lose a pin
+       and the new ones.
+     - The frozen check's nets_rerouted figure against the goal.
+   * - 78
+     - Lesser points: hold at every touched pin, the bench's first-cycle ID read
+       after a reset, the review ahead of the RTL patch, the patches in eco/,
+       CI near 20 minutes, the record row before the release run, the
+       floorplan check's file that an ECO build does not write, sign-off runs
+       one after another, a change from V5 up as a failed mapping, the edits
+       on the routed DEF and the grade's clocks.
+     - minor
+     - Each is taken into the plan and the build as stated.
+     - The plan's section on the change, the make include of the change and
+       release 1.4's run record.
+   * - 79
+     - The first unmapped range ended at a word address while the others end
+       at a byte, and the sentence on gaps could be read as placing the gaps
+       inside the windows.
+     - minor
+     - Ranges end at the last byte and the sentence names the one gap inside
+       a window.
+     - The interface specification's Unmapped accesses section.
+   * - 80
+     - The texts did not say how 0x6190 to 0x61FF behaves, inside the new-set
+       window's address range but past NEW_LUMA's last class, for reads, for
+       writes while the window is closed and during a gather.
+     - moderate
+     - The range is unmapped in every respect: SLVERR at once with zero data,
+       bit 5 alone, never bit 3 and no wait. NEW_LUMA decodes classes 0 to 24
+       only, so ``kind_window`` is 0 there.
+     - The ``unmapped`` case's accesses at 0x6190, and the proof of the
+       edited netlist, which settles ``kind_window``'s net in every state.
+   * - 81
+     - A write to a read-only window during a gather had two readings, a wait
+       or an answer at once.
+     - minor
+     - The interface says such a write is answered SLVERR at once, also while
+       a gather runs, as the RTL performs every rejected access as a register
+       access.
+     - The interface text. No case writes a read-only window during a gather.
+   * - 82
+     - The first cycle after a core reset's window was given in prose, and the
+       outcomes for both resets together and for a fab reset alone were
+       missing.
+     - minor
+     - The bit 5 table gives both. The core reset's AXI window stays as the
+       Resets section gives it since release 1.0.
+     - The testbench's first-cycle access after each reset, extended to
+       ERROR.
+   * - 83
+     - A handshake can still complete at E1 to E4 of a reset window while the
+       logic behind the port is already in reset, against the requirement
+       that no port accepts a transfer then.
+     - note
+     - Left as is. It is release 1.0's documented behaviour (the Resets
+       table), and release 1.4 does not change the slave.
+     - Not covered by a new test.
+   * - 84
+     - Nothing at the ports tells whether an access whose handshake falls in a
+       cfg reset's window reached the core, so bit 5's outcome there was not
+       predictable.
+     - moderate
+     - The interface says bit 5 may end either way for such an access. The
+       case resets cfg only once its unmapped access has been passed to the
+       core.
+     - The ``unmapped`` case.
+   * - 85
+     - The claim that the response register is clear after a core reset rested
+       on a reset length, an open gate and ``rsp_valid`` low, none of them
+       stated.
+     - minor
+     - The plan states all three (16 cycles at least, the gate's enable takes
+       the reset, ``rsp_valid`` is reset).
+     - The equivalence proof of the edited netlist and the bench's reset
+       cases.
+   * - 86
+     - A clear and a set of bit 5 in the same cycle could not be made, and the
+       texts did not say so.
+     - minor
+     - The interface says the two can never meet.
+     - The interface text.
+   * - 87
+     - The equivalence check must hold ``scan_en`` at 0, since the RTL has no
+       scan path through the spare flop.
+     - minor
+     - The plan says so. Both the edit stage's proof and the sign-off
+       command's checks hold it at 0.
+     - The equivalence runs.
+   * - 88
+     - Hold and setup of the new paths were estimated for two pins only, from
+       a neighbour's figure, and the reset and ``access_write`` paths were left
+       out.
+     - moderate
+     - The edit stage times every touched pin at SS and FF on release 1.3's
+       extraction, and the plan gives the figures.
+     - The edit stage's timing report (r34) and the sign-off slack check.
+   * - 89
+     - Each hold delay cell adds a net, so the rerouted-nets goal of 27 would
+       fail if one were used.
+     - minor
+     - The goal is 27 plus one for each delay cell. The edit stage needed none.
+     - The frozen check's nets_rerouted figure.
+   * - 90
+     - The cone's nets were matched on biased random states, where a net with
+       a RATE priority term could look like ``kind_error`` or the clear
+       enable.
+     - serious
+     - The search only proposes nets. The edited netlist is proved equal to
+       the patched RTL over all states before any routing.
+     - The equivalence run of the edit stage.
+   * - 91
+     - The response register is clocked behind a gate, so a term ORed in after
+       the gate in the RTL would differ from the edit while the gate is
+       closed.
+     - serious
+     - The RTL ORs the term into the same gated register's next state, as the
+       edit does, so the two agree with the gate closed too.
+     - The equivalence runs.
+   * - 92
+     - The plan left out the ID constant's change and named the AO21's product
+       wrongly.
+     - minor
+     - The RTL patch sets the constant to 0x14, and the plan names the AO21's
+       inputs.
+     - The RTL patch and the equivalence runs, which compare the ID bits.
+   * - 93
+     - The plan did not say whether the mask target was a limit, nor on which
+       layers the removed wire lies.
+     - minor
+     - A change from V5 up fails the frozen check. Fewer masks is a goal,
+       recorded by layer. The removed wire lies on M2 and M3 with V1 and V2.
+     - The frozen check and the run record's table of wire and vias by layer.
+   * - 94
+     - The release field's description called releases 1.0 to 1.2 release
+       0.1, and the decision record's table stopped at release 1.1.
+     - minor
+     - The field is described from release 1.3 on, and the record's row reads
+       1.1 on.
+     - The interface text.
+   * - 95
+     - Terms were used before they were defined, and several figures had no
+       source.
+     - minor
+     - The plan defines the decodes, the states and the groups, and names the
+       run of each figure.
+     - The plan's section on the change.
+   * - 96
+     - The unmapped ranges came before the sections they refer to, some rows
+       joined facts with semicolons, and the plan used "exactly" twice.
+     - note
+     - The section follows Memory windows, the rows are split and the words
+       are dropped.
+     - The interface text.
+
+Checked and found sound by the second review: the unmapped ranges between
+registers, after RATE and after each window; the answers to writes of
+read-only words and windows, of the closed window and of a commit while it is
+closed; the gate mapping's algebra, term by term; the spare flop's scan
+shift; and the count of 27 touched nets with no clock net among them.

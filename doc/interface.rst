@@ -77,7 +77,7 @@ The record format is in the specification's Decision record section. Its bits
 release    ``dec_data[63:48]``
 =========  ====================================================================
 1.0        zero
-1.1        luma cost gain, in rate-term steps, rounded half up, saturated at
+1.1 on     luma cost gain, in rate-term steps, rounded half up, saturated at
            65535 (specification, Luma cost gain)
 =========  ====================================================================
 
@@ -105,7 +105,8 @@ until then.
 Responses are OKAY (00) or SLVERR (10). SLVERR answers an unmapped address, a
 write to a read-only word or window, a write to the new-set window while it
 is closed, and a commit while the new-set window is closed. An unmapped or
-failed read returns zero data.
+failed read returns zero data. From release 1.4 on, an unmapped access also
+sets ERROR bit 5 (see Unmapped accesses).
 
 Registers are 32 bits wide at byte addresses; WSTRB selects the bytes
 written, on registers and memory windows alike. Addresses are word aligned
@@ -174,11 +175,19 @@ address          name            access  contents
 0x6200-0x620F    NEW_CHROMA      RW      new-set window, chroma
 ===============  ==============  ======  =======================================================
 
-The ID register's release field holds the release's major number in [15:12]
-and its minor number in [11:8]. Releases 1.0, 1.1 and 1.2 read 0x01 there, so
-their ID reads 0xA1F0010C with 12 lanes. Release 1.3 reads 0x13 (0xA1F0130C).
-From release 1.3 on, each bit of the field comes from a pair of tie cells in
-the layout, and a metal-only release sets it by moving the bit's connection.
+From release 1.3 on, the ID register's release field holds the release's
+major number in [15:12] and its minor number in [11:8], and releases 1.0 to
+1.2 read 0x01 there. Each bit of the field comes from a pair of tie cells in
+the layout, so a metal-only release sets it by moving the bit's connection.
+With 12 lanes the ID reads as follows.
+
+=============  ==============  ==========
+release        ID[15:8]        ID
+=============  ==============  ==========
+1.0, 1.1, 1.2  0x01            0xA1F0010C
+1.3            0x13            0xA1F0130C
+1.4            0x14            0xA1F0140C
+=============  ==============  ==========
 
 All registers reset to zero on core reset except as noted.
 
@@ -212,7 +221,12 @@ bit    event
 2      a CTU started a picture without its first-of-picture flag
 3      the new-set window was written while closed
 4      COMMIT was written while the new-set window was closed
+5      an access to an unmapped address was performed (release 1.4 on)
 =====  ==================================================================
+
+Bits 31:6 read zero, and bits 31:5 read zero up to release 1.3. Bit 5 is
+cleared like the others, by a write of 1 to it with WSTRB[0] set, and by core
+reset.
 
 COMMIT
 ~~~~~~
@@ -257,6 +271,68 @@ is closed is answered SLVERR at once, without waiting, and writes nothing.
 Reads of the window are always allowed. The window's target slot is the slot
 that will be the new-set slot after any pending set update (the
 specification's section on the set ring).
+
+Unmapped accesses
+~~~~~~~~~~~~~~~~~
+
+An address is unmapped when the register map gives it neither a register nor
+a window row. The table lists every unmapped range, the gap inside the new-set
+window included.
+
+===============  ==========================================================
+address          range
+===============  ==========================================================
+0x0010-0x003F    between COMMIT and RATE[0]
+0x00A0-0x0FFF    after RATE[23]
+0x1400-0x1FFF    after the FIXED window, which fills 0x1000-0x13FF
+0x2400-0x3FFF    after the CLASS_MAP window, which fills 0x2000-0x23FF
+0x5400-0x5FFF    after the CHROMA_SETS window, which fills 0x5000-0x53FF
+0x6190-0x61FF    inside the new-set window, after NEW_LUMA's class 24
+0x6210-0xFFFF    after NEW_CHROMA
+===============  ==========================================================
+
+LUMA_SETS fills 0x4000-0x4FFF and CHROMA_SETS starts right after it, so no
+gap lies between them. The FIXED, CLASS_MAP, LUMA_SETS and CHROMA_SETS windows
+decode every row of their SRAMs and have no gap inside.
+
+An unmapped access is answered SLVERR at once, also while a gather runs, and a
+read returns zero data. It sets ERROR bit 5 and no other bit. This holds for
+0x6190-0x61FF too, which is not part of NEW_LUMA, so a write there never sets
+bit 3 and never waits, whether the new-set window is open or closed.
+
+A write to a read-only word or window (ID, STATUS, LUMA_SETS, CHROMA_SETS) is
+mapped. It is answered SLVERR at once, also while a gather runs, and does not
+set bit 5. Neither does a write to the closed new-set window, a commit while
+it is closed (these set bits 3 and 4), nor an access that the slave answers
+SLVERR because a core reset began.
+
+Bit 5 is set when the core performs the access, not when the SLVERR answer
+reaches the bus. A clearing write of ERROR and an unmapped access can never
+meet, because the slave passes one access at a time, so bit 5 has no case of a
+set and a clear in the same cycle. Around the resets this gives the following.
+
+===========================================  ===========================================
+case                                         bit 5
+===========================================  ===========================================
+unmapped read or write, answered SLVERR      set in the cycle the access is performed
+core reset while an unmapped access is       0 after the reset. The access is answered
+in flight                                    SLVERR by the slave, and core reset clears
+                                             the bit even if it was set just before.
+cfg reset alone, with an unmapped access     set. The core still performs the access,
+already passed to the core                   and its answer is dropped with the reset.
+cfg reset alone, with the access not yet     unchanged. The access is dropped before
+passed to the core                           the core sees it. An access whose handshake
+                                             falls in the reset's window (E1 to E4) may
+                                             end either way.
+core and cfg reset together                  0
+fab reset alone                              unchanged
+ERROR read in the first cycle after a        0 after a core reset. After a cfg reset
+reset window                                 alone the bit keeps its value, set by any
+                                             unmapped access that was passed on.
+clearing write of ERROR with bit 5 and       0
+WSTRB[0] set
+write of 1 to bit 5 without WSTRB[0]         unchanged
+===========================================  ===========================================
 
 Concurrent requests
 -------------------

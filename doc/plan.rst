@@ -951,3 +951,208 @@ reached and routed from one group, the new flop closed hold with one of the
 group's two HB2xp67, and nothing from V5 up changed. A touched net is routed
 again whole, so its old wire on M4 and M5 goes too, and a spare taken off its
 ties makes the group's tie nets touched nets as well.
+
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 adds ERROR bit 5, set by an access to an unmapped address (the
+interface specification's Unmapped accesses section), and sets the release
+field to 0x14. It is built as a change of metal alone on release 1.3's routed
+layout: no cell is added, removed, moved or resized, and the base layers stay
+as they are. Releases 1.0 to 1.3 are unchanged. Figures of release 1.3 below
+are from its final layout as r31 rebuilt it, read by the change's own edit
+stage (r34) on that layout's extraction.
+
+Function in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+``alf_regs`` takes each access from the AXI slave into ``StateDecode``, where
+the address is decoded into one ``kind_*`` flag per register and window, and
+performs it in ``StateExecute``. ``kind_window`` is the OR of the six window
+flags (FIXED, CLASS_MAP, LUMA_SETS, CHROMA_SETS, NEW_LUMA and NEW_CHROMA, the
+last only for classes 0 to 24) and ``kind_mapped`` the OR of ``kind_window``
+and the five register flags (ID, STATUS, ERROR, COMMIT, RATE).
+``register_access`` is high in ``StateExecute`` for every access that is
+answered without an SRAM cycle, which is every access but an accepted window
+access, so an unmapped access is one of them.
+
+The bit is a sixth error flag on the free-running core clock, like bits 0 to
+4, and the ID's release constant goes to 0x14. The flag's next state is
+
+``error_flags[5] <= ~core_reset & ((error_flags[5] & ~clear5) | set5)``
+
+with ``set5 = register_access & ~kind_mapped`` and ``clear5`` the clear enable
+that bits 0 to 4 already use (``register_access & access_write & kind_error &
+access_wstrb[0]``) ANDed with ``access_wdata[5]``. An unmapped access leaves
+``StateExecute`` after one cycle, so ``set5`` is high for one cycle an access.
+A cfg reset does not reach ``alf_regs``, so an access already passed to the
+core still sets the bit.
+
+The read term does not go through the register read multiplexer. That
+multiplexer gives RATE priority over ERROR, and the change can only OR a term
+in at the response register, so the RTL builds bit 5 of the response the same
+way. Inside the response register's gated clock block (its gate opens on every
+load and on core reset) it takes
+
+``rsp_rdata[5] <= old_rdata5 | (kind_error & ~access_write & error_flags[5])``
+
+where ``old_rdata5`` is release 1.3's D of the bit, reset included. The changed
+netlist ORs the term into the same flop's D behind the same gate, so the two
+agree in every state, the gate closed included. They differ from release 1.3
+only where ``kind_error`` is set, which no other decode shares in a reachable
+state, and in the first cycle of a core reset. A core reset lasts at least 16
+core cycles (Clocks and resets) and clears ``kind_error`` and the flag at its
+first edge, so the register is 0 again from the second cycle, and it is never
+read without ``rsp_valid``, which is low during the reset. The equivalence
+check starts from any matching state, which is why the RTL takes the term in
+this form.
+
+Cone in release 1.3's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term of the change already exists as a net of release 1.3's final
+netlist. ``eco/metal/edits.py`` finds them by evaluating every net on 512
+random register states, with the decode flops and the reset mostly low,
+against the RTL's expression of the term. That is a search and no proof. The
+edited netlist is proved equal to the patched RTL before any routing, which
+settles every net in every state. Names are the layout's.
+
+======================================  ===========  ==========================================
+term                                    net          driver
+======================================  ===========  ==========================================
+``register_access``, inverted           ``_16793_``  INVx1 ``_43379_``
+``kind_window``                         ``_16475_``  OR4x1 ``_43061_``
+no register flag, ``~(kind_id |         ``_16548_``  AND5x1 ``_43134_``, on the five flops' QN
+kind_status | kind_error |
+kind_commit | kind_rate)``
+clear enable of bits 0 to 4             ``_19894_``  INVx1 ``_46480_``
+``access_wdata[5]``                     ``_18355_``  INVx2 ``_44941_``
+``core_reset``                          ``net5568``  INVx1 ``rebuffer5568``, a copy of the reset
+                                                     tree beside the group
+``kind_error``                          ``_17120_``  INVx1 ``_43706_``
+``access_write``                        ``net1415``  INVx2 ``rebuffer1415``
+``rsp_rdata[5]`` D, inverted            ``_17318_``  OA211x2 ``_43904_``, read by INVx1
+                                                     ``_43905_`` into the flop's D
+======================================  ===========  ==========================================
+
+``kind_mapped`` has no net of its own. ``access_reject``'s AO21 ANDs the
+inverted window OR (``_16476_``) with ``_16548_``, which is ``~kind_mapped``,
+but only inside the cell. The change therefore builds the set term from
+``_16793_``, ``_16475_`` and ``_16548_``.
+
+Spares and revision pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare groups are numbered as the base's spare stage placed them (the ECO-ready
+base section). The next state takes five gates and a flop of group 17 (centre
+at 212.6, 104.8 um), whose centre is 7.6 um from ``error_flags[3]`` and whose
+flops share that flag's clock leaf. The read term takes two gates of group 27
+(237.5, 125.4 um), 9.2 um from ``rsp_rdata[5]``, where the response register
+and the OA211 that feeds it stand. The two centres are 45.5 um apart, so
+``error_unmapped`` carries the bit across.
+
+=========================  ==============================================  ========================
+spare                      function                                        output net
+=========================  ==============================================  ========================
+``spare_g17_inv_0``        the bit, from the flop's QN                     ``eco14_error_unmapped``
+``spare_g17_nand2_0``      ``~clear5 = NAND(_19894_, _18355_)``            ``eco14_clear5_n``
+``spare_g17_nor2_0``       ``register_access & ~kind_window =              ``eco14_set5_part``
+                           NOR(_16793_, _16475_)``
+``spare_g17_aoi22_0``      ``~(error_unmapped & ~clear5 |                  ``eco14_error5_next_n``
+                           set5_part & _16548_)``
+``spare_g17_nor2_1``       ``NOR(net5568, error5_next_n)``                 ``eco14_error5_next``
+``spare_g17_flop_0``       the bit, D from ``eco14_error5_next``           ``spare_g17_flop_0_QN``
+``spare_g27_nand2_0``      ``NAND(_17120_, error_unmapped)``               ``eco14_read5_n``
+``spare_g27_oai21_0``      ``~((read5_n | net1415) & _17318_)``            ``eco14_rsp_rdata5_next``
+=========================  ==============================================  ========================
+
+The OAI21 gives ``~_17318_ | (kind_error & error_unmapped & ~access_write)``,
+release 1.3's D ORed with the read term, and drives ``rsp_rdata[5]``'s D. The
+old INVx1 ``_43905_`` then drives nothing, and its net ``_17319_`` loses the
+flop's D.
+
+The release field goes from 0x13 to 0x14, so three revision pairs change. Bits
+8 and 9 move from their TIEHIx1 to their TIELOx1, and bit 10 from its TIELOx1
+to its TIEHIx1. The pairs stand at 212.8, 115.6 um (bit 8), 213.2, 115.8 um
+(bit 9) and 213.9, 116.1 um (bit 10). Each bit net moves to the other cell of
+its pair, and the idle cell's own one-pin net moves to the cell that gives the
+bit up, so each pair keeps one loaded and one idle output.
+
+Spare flop
+~~~~~~~~~~
+
+``spare_g17_flop_0`` (SDFHx1) is already clocked from
+``clknet_leaf_156_core_clk``, the ungated leaf that clocks ``error_flags[0]``,
+``[1]``, ``[3]`` and ``[4]``. The bit updates on every cycle like the other
+flags, so it needs no gate, and keeping the leaf leaves every clock net
+untouched. Like every scan flop of the block it has no asynchronous reset.
+Core reset comes in through the last NOR2. The flop's scan input stays on
+``spare_g17_flop_1_QN`` and its output on its chain net to
+``u_cand_table.gathering``, so chain lengths and order do not change. Its
+output net gains the inverter's input, and its D leaves the group's tie-high
+net. The equivalence check holds ``scan_en`` at 0, since the RTL has no scan
+path, and pairs the flop with the resynthesized ``u_regs.error_flags[5]``
+although the names differ.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is judged at FF against the grade's 8 ps hold margin, beyond the hold
+uncertainty of the constraints, and setup at SS, at every pin that the change
+touches. The edit stage times each one on release 1.3's extraction, with the
+new nets unextracted, and the flow constraints leave ``scan_en`` free, so the
+shift paths are timed too. Before routing (r34) every pin met both with room.
+
+====================================  ==========  ========  ==========================================
+pin                                   setup SS    hold FF   worst hold path
+====================================  ==========  ========  ==========================================
+``spare_g17_flop_0/D``                309.1 ps    35.3 ps   the flop's own loop
+``spare_g17_flop_0/SI``               740.9       14.9      chain, from ``spare_g17_flop_1``
+``u_cand_table.gathering/SI``         739.1       15.1      chain, from the bit's flop
+``u_regs.rsp_rdata[5]/D``             121.8       20.3      from the bit's flop, launched at the
+                                                            ungated leaf, captured behind the gate
+``spare_g17_nor2_1/A`` (reset)        466.8       107.8     core reset
+``spare_g27_oai21_0/A2``              551.1       60.1      ``access_write``
+====================================  ==========  ========  ==========================================
+
+The response register is clocked behind its gate, later than the ungated
+leaf, so the read term is its shortest path and the one to watch once wired.
+Where a pin misses, the edit stage puts the nearest free HB2xp67 of the spare
+groups in front of it, one at a time, and no other cell. Each delay cell adds
+one new net. The sign-off run times the routed change at SS, TT and FF in both
+modes.
+
+Nets that change
+~~~~~~~~~~~~~~~~
+
+Nets that only gain a pin keep their wire, and only the new connection is
+routed: ``_16793_``, ``_16475_``, ``_16548_``, ``_19894_``, ``_18355_``,
+``net5568``, ``_17120_``, ``net1415``, ``_17318_`` and
+``spare_g17_flop_0_QN``. Nets that lose a pin lose the wire that served only
+that pin: the tie nets ``spare_g17_lo`` (eleven gate inputs), ``spare_g17_hi``
+(the flop's D) and ``spare_g27_lo`` (five gate inputs), ``_17319_``
+(``rsp_rdata[5]``'s D, after which it has one pin and no wire), and the three
+revision bit nets, which also gain the other tie cell. Their old wire lies on
+M2 and M3 with V1 and V2 alone. The three idle tie cells' nets move too, with
+one pin and no wire. Seven nets are new, one for each gate's output. That
+makes 27 touched nets, and no clock net among them.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The new connections are routed on M2 and M3 first, then up to M5 where the
+router leaves markers, so the masks that can change are M1 to M5 and V1 to
+V4. A change from V5 up is a failed mapping, and the frozen check fails it.
+The goal is M2 and M3 with V1 and V2, four masks, and the record gives wire
+and vias by layer against release 1.3.
+
+Sign-off targets
+~~~~~~~~~~~~~~~~
+
+The change's sign-off configuration uses the grade's locked limits and clocks.
+Its equivalence check compares the changed netlist with the resynthesis of the
+patched RTL, and its frozen check starts from release 1.3's final layout,
+keeping base layers, ports, pins, pin order and outline and leaving V5 to M9
+unchanged. The goals are 0 cells added, removed, moved and resized, and at
+most 27 nets rerouted (the touched nets above, plus one for each hold delay
+cell). The goal counts touched nets, some of which end with no wire.
