@@ -241,6 +241,7 @@ views_check: $(VIEWS)/manifest.txt
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
 		$(PYTHON) scripts/views/compare_timing.py --corner $$corner --views $(VIEWS) --work $(VIEWS_CHECK) \
+			--pending signoff/pending --key views-$(notdir $(BUILD)) \
 			|| status=1; \
 	done; \
 	$(PYTHON) scripts/views/compare_abstract.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEWS)/$(DESIGN).def \

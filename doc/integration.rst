@@ -194,6 +194,27 @@ its value. A metal-only release sets a bit by moving the net to the other
 cell's pin, a change on V1 and M2. The interface specification gives the
 values by release.
 
+Timing models at axi_arvalid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's timing models ask more hold at ``axi_arvalid``'s falling edge
+than the block needs, by 5.23 ps at SS, 3.39 ps at TT and 2.60 ps at FF
+(173.48, 127.43 and 104.08 ps against the block's 168.25, 124.04 and 101.48
+ps at ``u_axil_slave.pending``, r31). The views check allows 2 ps, so the row
+stays open in the pending list. The difference is the same at every point of
+the model's 8 by 8 table of clock and data slew, so it is no interpolation
+error. It comes from the model writer's handling of inputs that switch
+together. The worst path runs from the port buffer through an AO32 whose A2
+and A3 share the port's net, then an AND2 into another AO32 (``_66705_``),
+whose B2 and A3 both come from ``axi_arvalid`` over different nets. The writer
+takes those two as switching together, and the block's own timing does not.
+With that treatment off, model and block agree exactly, but the model then
+turns optimistic by up to 5.9 ps at ports whose hold is set by inputs on one
+net (``req_write``), so the views keep the writer's default. The model is the
+pessimistic side: a top that closes hold on it has 2.6 to 5.2 ps more margin
+at ``axi_arvalid`` than it reads. The rising edge agrees within 0.24 ps, and
+so does every other port within 0.01 ps.
+
 
 Views
 -----

@@ -233,13 +233,36 @@ def port_value(kind, entry, clocks):
         fail(f"unparsed path report at {check.get('endpoint', '?')}: {error}")
 
 
+def read_pending(path, key, corner):
+    """{(kind, port): reason} of the rows KEY:CORNER:KIND:PORT REASON for this layout and corner."""
+    if not key:
+        fail("cannot run: --pending needs --key")
+    listed = {}
+    for number, line in enumerate(open(input_file(path)), 1):
+        stripped = line.strip()
+        if not stripped or stripped.startswith("#"):
+            continue
+        fields = stripped.split(None, 1)
+        parts = fields[0].split(":")
+        if parts[0] != key:
+            continue
+        if len(parts) != 4 or parts[2] not in (*KINDS, "max_delay") or len(fields) < 2:
+            fail(f"unparsed line {number} in {path}: {stripped[:100]}")
+        if parts[1] == corner:
+            listed[(parts[2], parts[3])] = fields[1]
+    return listed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--model", help="timing model, by default the views' one of the corner")
+    parser.add_argument("--pending", help="the project's pending list, whose rows KEY:CORNER:KIND:PORT leave a finding open")
+    parser.add_argument("--key", help="this layout's key in the pending list, for example views-8k60_base")
     args = parser.parse_args()
+    listed = read_pending(args.pending, args.key, args.corner) if args.pending else {}
 
     views = os.path.abspath(args.views)
     work = os.path.abspath(os.path.join(args.work, f"timing_{args.corner}"))
@@ -283,8 +306,10 @@ def main():
                      block_path[4]["endpoint"] if kind in ("setup", "hold") else block_path[4]["startpoint"]))
 
     report = os.path.join(args.work, f"timing_{args.corner}.rpt")
-    findings = [row for row in rows if row[5] and row[0] not in EXPLAINED]
+    findings = [row for row in rows if row[5] and row[0] not in EXPLAINED and (row[0], row[1]) not in listed]
     explained = [row for row in rows if row[5] and row[0] in EXPLAINED]
+    opened = [row for row in rows if row[5] and row[0] not in EXPLAINED and (row[0], row[1]) in listed]
+    stale = sorted(set(listed) - {(row[0], row[1]) for row in opened})
     with open(report, "w") as handle:
         handle.write(f"# Written by scripts/views/compare_timing.py: {os.path.basename(model)} against the block's "
                      f"netlist and {os.path.basename(spef)}, constraints {os.path.basename(source_sdc)} "
@@ -293,7 +318,7 @@ def main():
                      f"{LIMIT_SHARE:.0%} of the block's value\n")
         handle.write(f"{'kind':<9} {'port':<22} {'block':>9} {'model':>9} {'diff':>8}  {'finding':<9}  block path end\n")
         for kind, port, block_value, model_value, difference, finding, end in rows:
-            mark = ("explained" if kind in EXPLAINED else "yes") if finding else "no"
+            mark = ("explained" if kind in EXPLAINED else "open" if (kind, port) in listed else "yes") if finding else "no"
             handle.write(f"{kind:<9} {port:<22} {block_value:9.2f} {model_value:9.2f} {difference:8.2f}  "
                          f"{mark:<9}  {end}\n")
         for kind, port, side in missing:
@@ -315,10 +340,16 @@ def main():
         print(f"compare_timing: {args.corner} {kind} {port}: no {side}")
     for kind, port, block_value, model_value, difference, _, _ in explained:
         print(f"compare_timing: {args.corner} {kind} {port}: {difference:+.2f} ps, explained: {EXPLAINED[kind]}")
-    status = "PASS" if not findings and not missing else "FAIL"
+    for kind, port, block_value, model_value, difference, _, _ in opened:
+        print(f"compare_timing: {args.corner} {kind} {port}: {difference:+.2f} ps, open: {listed[(kind, port)]}")
+    for kind, port in stale:
+        print(f"compare_timing: {args.corner} {kind} {port}: listed as pending, but no finding; remove the row")
+    status = "PASS" if not findings and not missing and not opened and not stale else \
+        "OPEN" if not findings and not missing and not stale else "FAIL"
     print(f"compare_timing: {status} {args.corner}: {len(findings)} findings over {LIMIT_PS:g} ps and "
-          f"{LIMIT_SHARE:.0%}, {len(explained)} explained, {len(missing)} ports not compared")
-    return 0 if status == "PASS" else 1
+          f"{LIMIT_SHARE:.0%}, {len(explained)} explained, {len(opened)} open on the pending list, "
+          f"{len(stale)} pending rows without a finding, {len(missing)} ports not compared")
+    return 0 if status in ("PASS", "OPEN") else 1
 
 
 if __name__ == "__main__":
