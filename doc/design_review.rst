@@ -724,8 +724,10 @@ and the release field 0x14, was reviewed once by one reviewer who had the
 requirements, the plan and release 1.3's documents, register RTL, trial record
 and sign-off configurations, and gave rows 73 to 78. The specification's
 section on the change and the interface text were then reviewed once more,
-before the RTL patch and any layout work, with the requirements and those
-texts alone, working the cases through them, and gave rows 79 to 96.
+before the RTL patch, with the requirements and those texts alone, working the
+cases through them, and gave rows 79 to 96. A first try of the edit and
+routing scripts on a scratch copy of release 1.3's layout ran while the review
+was under way; the release's own layout was built after it.
 
 .. list-table::
    :header-rows: 1
