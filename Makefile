@@ -248,6 +248,23 @@ views_check: $(VIEWS)/manifest.txt
 		--report $(VIEWS_CHECK)/abstract.rpt || status=1; \
 	exit $$status
 
+# Hold of one input at each endpoint, at the slews of its timing model's table points, in
+# the session that writes the models, for a port whose model and block part
+SLEW_POINTS_PORT ?= axi_arvalid
+SLEW_POINTS_CLOCK ?= cfg_clk
+SLEW_POINTS := $(BUILD)/slew_points
+.PHONY: slew_points
+slew_points: $(VIEWS)/manifest.txt
+	@mkdir -p $(SLEW_POINTS)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner POINTS_PORT=$(SLEW_POINTS_PORT) POINTS_CLOCK=$(SLEW_POINTS_CLOCK) \
+			POINTS_HOLD_UNCERTAINTY=8 POINTS_OUT=$(abspath $(SLEW_POINTS)) \
+			$(PNR_RUN) scripts/views/slew_points.tcl > $(SLEW_POINTS)/$$corner.log 2>&1 \
+			|| { tail -n 5 $(SLEW_POINTS)/$$corner.log; exit 1; }; \
+		$(PYTHON) scripts/views/slew_points_compare.py --model $(VIEWS)/$(DESIGN)_$$corner.lib \
+			--points $(SLEW_POINTS)/points_$$corner.tsv --port $(SLEW_POINTS_PORT) || exit 1; \
+	done
+
 # Insertion delay of each clock tree at every corner, from the views
 CLOCK_LATENCY ?= $(BUILD)/clock_latency
 .PHONY: clock_latency

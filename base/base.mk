@@ -9,7 +9,7 @@ BASE_MAKE = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) FLOW_GRADE="$(BASE_
 	OWN_CHECKS_DIR=$(BASE_BUILD)/own_checks OWN_CHECK_SPARES=1 PICTURE_MARK=spare_
 
 .PHONY: base_synth base_place base_route base_final base_views base_own_checks base_views_check base_named_paths \
-	base_clock_latency base_pictures base_path_excerpts base_hold_classes
+	base_clock_latency base_pictures base_path_excerpts base_hold_classes base_slew_points
 base_synth: $(BASE_SRC)/design.json
 	$(BASE_MAKE) synth
 base_place: $(BASE_SRC)/design.json
@@ -30,6 +30,8 @@ base_named_paths: $(BASE_SRC)/design.json
 	$(BASE_MAKE) named_paths
 base_hold_classes: $(BASE_SRC)/design.json
 	$(BASE_MAKE) hold_classes
+base_slew_points: $(BASE_SRC)/design.json
+	$(BASE_MAKE) slew_points
 
 # Pictures of the base's final layout with its spare groups, its clock trees and its
 # congestion, for runs/
