@@ -394,15 +394,17 @@ include grade/8k60.mk
 include base/src.mk
 include base/base.mk
 include base/trial/trial.mk
+include eco/metal/metal.mk
 
-# Sign-off: release 1.0's layout, the release 1.1 ECO on it, the 8K60 grade and the
-# ECO-ready base, each to GDS and views, then the sign-off command on the four
-# configurations, the own checks and the views against the block on the four layouts;
-# each always runs, and any one failing fails the target. The sign-off runs go one after
-# the other, because two side by side came near the machine's 48 GB and one was killed
-# when other jobs shared it.
+# Sign-off: release 1.0's layout, the release 1.1 ECO on it, the 8K60 grade, the ECO-ready
+# base and release 1.4's metal-only change on it, each to GDS and views, then the sign-off
+# command on the five configurations, the own checks and the views against the block on
+# the five layouts; each always runs, and any one failing fails the target. The sign-off
+# runs go one after the other, because two side by side came near the machine's 48 GB
+# and one was killed when other jobs shared it. Release 1.4's configuration is recorded
+# before its goals are judged against the record.
 .PHONY: signoff
-signoff: final views eco_final eco_views grade_final grade_views base_final base_views
+signoff: final views eco_final eco_views grade_final grade_views base_final base_views metal_synth metal_final metal_views
 	status=0; \
 	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
@@ -411,12 +413,16 @@ signoff: final views eco_final eco_views grade_final grade_views base_final base
 		--out build/signoff/haarlem_alf-8k60 || status=1; \
 	signoff run signoff/haarlem_alf_8k60_base.toml -D grade_build=$(GRADE_BUILD) -D base_build=$(BASE_BUILD) \
 		--out build/signoff/haarlem_alf-8k60-base || status=1; \
+	signoff run signoff/haarlem_alf_8k60_metal.toml -D base_build=$(BASE_BUILD) -D metal_build=$(METAL_BUILD) \
+		--out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	$(MAKE) --no-print-directory grade_own_checks || status=1; \
 	$(MAKE) --no-print-directory base_own_checks || status=1; \
+	$(MAKE) --no-print-directory metal_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \
 	$(MAKE) --no-print-directory eco_views_check || status=1; \
 	$(MAKE) --no-print-directory grade_views_check || status=1; \
 	$(MAKE) --no-print-directory base_views_check || status=1; \
+	$(MAKE) --no-print-directory metal_views_check || status=1; \
 	exit $$status

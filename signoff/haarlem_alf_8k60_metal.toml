@@ -1,0 +1,163 @@
+# Haarlem-ALF release 1.4 sign-off: ERROR bit 5 for unmapped accesses and the release field
+# 0x14, as a change of metal alone on release 1.3's final layout
+include = "signoff/haarlem_alf_8k60.limits.toml"
+name = "haarlem_alf-8k60-metal"
+design = "$metal_build/design.json"
+
+# cfg_clk is core_clk divided by two at the source, with rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# Another pair of builds is judged with -D base_build=FOLDER -D metal_build=FOLDER
+[vars]
+base_build = "build/8k60_base"
+metal_build = "build/8k60_metal"
+
+# The resynthesis of the patched RTL, which the changed netlist must equal, and the
+# changed layout
+[files]
+synth = "$metal_build/synth/haarlem_alf.v"
+def = "$metal_build/final/haarlem_alf.def"
+gds = "$metal_build/final/haarlem_alf.gds"
+
+# Release 1.3's final layout is the start. Every cell, fill included, keeps its place and
+# size, and the change rewires on M1 to M5 and their vias alone, so the layers from V5 up
+# must come out unchanged.
+[frozen]
+start = "$base_build/final/haarlem_alf.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: touched nets are routed with every other wire held"
+
+# Goals set before the run. The touched nets are those of the edit stage: ten that gain a
+# pin, seven that lose one, three idle revision nets and seven new ones, and one more for
+# each hold delay cell (none used).
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 27
+
+[[goal]]
+figure = "bench_ctu_cycles"
+max = 9555
+
+[[mode]]
+name = "func"
+sdc = ["constraints/8k60/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/8k60/shift.sdc"]
+
+# SRAM models with plain writes, the same ones our own simulations use
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "cfg_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a two-flop synchronizer of its own clock"
+
+# Scan ports in functional mode: a fifth of the period of the register's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Clock, reset and scan enable ports: the data ports' driver and load
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Shift mode keeps the functional budgets, against the 5.0 ns clocks
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.040]
+output_ns = [0.0, 1.040]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Scan ports in shift mode: a fifth of the 5.0 ns shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "stat_data[240]", "stat_data[241]", "stat_data[242]", "stat_data[243]", "stat_data[244]", "stat_data[245]", "stat_data[246]", "stat_data[247]", "stat_data[248]", "stat_data[249]", "stat_data[250]", "stat_data[251]", "stat_data[252]", "stat_data[253]", "stat_data[254]", "stat_data[255]"]
+reason = "AXI addresses are word aligned and bits 255 to 240 of a statistics beat are ignored, by the interface specification"
