@@ -9,8 +9,10 @@ OWN_CHECK_NETLIST = $(if $(FINAL),$(FINAL)/$(DESIGN).v)
 OWN_CHECK_CHAINS = $(if $(RESULTS),$(RESULTS)/scan_chains.txt)
 OWN_CHECK_FLOORPLAN = $(if $(RESULTS),$(RESULTS)/1_floorplan.odb)
 
-# Spare check, turned on by release 1.3's build
+# Spare check, turned on by release 1.3's build, and the edit list of a metal-only
+# change that uses spares
 OWN_CHECK_SPARES ?=
+OWN_CHECK_EDITS ?=
 
 # Check and its arguments, one a line
 define OWN_CHECK_LIST
@@ -25,7 +27,7 @@ padding $(OWN_CHECK_DEF)
 floorplan_utilization $(OWN_CHECK_FLOORPLAN)
 pass_through $(OWN_CHECK_DEF)
 clock_slew $(OWN_CHECK_DEF)
-$(if $(OWN_CHECK_SPARES),spares $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS))
+$(if $(OWN_CHECK_SPARES),spares $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS) $(OWN_CHECK_EDITS))
 endef
 export OWN_CHECK_LIST
 
@@ -54,4 +56,5 @@ own_checks:
 
 # Each check once on an input with a planted fault, which it must fail
 own_checks_faults:
-	tests/own_checks/run_faults.py $(if $(OWN_CHECK_SPARES),--base $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS))
+	tests/own_checks/run_faults.py $(if $(OWN_CHECK_SPARES),--base $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS)) \
+		$(if $(OWN_CHECK_EDITS),--edits $(OWN_CHECK_DEF) $(OWN_CHECK_EDITS))

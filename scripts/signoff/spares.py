@@ -191,10 +191,29 @@ class Spares:
         return nets
 
 
-def wiring_faults(layout, spares, group, chained):
-    """Tied inputs and open outputs of the logic spares, and the flops' clock, enable and chain."""
+def read_edits(path):
+    """{instance: {pin: net}} of an edit list's connect lines."""
+    edits = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] != "connect" or len(words) != 4:
+                fail(CHECK, f"cannot run: {path}:{number} is not an edit: {line.strip()}")
+            edits.setdefault(words[1], {})[words[2]] = words[3]
+    if not edits:
+        fail(CHECK, f"cannot run: {path} holds no edit")
+    return edits
+
+
+def wiring_faults(layout, spares, group, chained, edits):
+    """Tied inputs and open outputs of the logic spares, and the flops' clock, enable and chain.
+
+    A spare that the edit list connects is checked pin by pin against the list, and its
+    other pins as an unused spare's."""
     ties = spares.tie_nets(group)
-    faults = {"wiring": [], "flops": []}
+    faults = {"wiring": [], "flops": [], "edits": []}
     for kind in ("tie_lo", "tie_hi"):
         if kind not in ties:
             faults["wiring"].append(f"group {group} has no {kind} driving net {spares.prefix}g{group}_{kind[4:]}")
@@ -203,12 +222,19 @@ def wiring_faults(layout, spares, group, chained):
         if kind in spares.ties:
             continue
         name = plain(inst.getName())
+        listed = edits.get(name, {})
+        for pin, wanted in listed.items():
+            iterm = inst.findITerm(pin)
+            net = iterm.getNet() if iterm is not None else None
+            if net is None or plain(net.getName()) != wanted:
+                now = plain(net.getName()) if net is not None else "no net"
+                faults["edits"].append(f"{name} {pin} is on {now}, the edit list connects it to {wanted}")
         if inst.findITerm("CLK") is not None:
             net = inst.findITerm("D").getNet()
-            if net is None or net.getName() not in tied:
+            if "D" not in listed and (net is None or net.getName() not in tied):
                 faults["flops"].append(f"{name} has D off its group's ties")
             root, reason = trace(layout, inst.findITerm("CLK").getNet(), spares.clocks)
-            if root is None:
+            if root is None and "CLK" not in listed:
                 faults["flops"].append(f"{name} CLK {reason}, not on an ungated leaf of {' or '.join(spares.clocks)}")
             root, reason = trace(layout, inst.findITerm("SE").getNet(), (spares.enable_port,))
             if root is None:
@@ -218,6 +244,8 @@ def wiring_faults(layout, spares, group, chained):
             continue
         for iterm in inst.getITerms():
             net = iterm.getNet()
+            if iterm.getMTerm().getName() in listed:
+                continue
             if iterm.isInputSignal() and (net is None or net.getName() not in tied):
                 faults["wiring"].append(f"{name} input {iterm.getMTerm().getName()} is off its group's ties")
             if iterm.isOutputSignal() and loads(net):
@@ -276,6 +304,7 @@ def nearest_groups(layout, spares, registers):
 def run():
     path = argument(1, FINAL_DEF)
     chain_path = input_file(CHECK, argument(2, CHAIN_FILE))
+    edits = read_edits(input_file(CHECK, sys.argv[3])) if len(sys.argv) > 3 else {}
     layout = Layout(CHECK, path)
 
     # Settings of the grade and the base, stacked as the base's build stacks them
@@ -318,7 +347,8 @@ def run():
             registers.append(inst)
     if not spares.groups:
         fail(CHECK, f"no spare group in {path} (no cell named {spares.prefix}g<NN>_*)")
-    faults = {kind: [] for kind in ("share", "mix", "keep-out", "status", "wiring", "flops", "revision", "reach")}
+    faults = {kind: [] for kind in ("share", "mix", "keep-out", "status", "wiring", "flops", "edits", "revision",
+                                    "reach")}
     faults["mix"].extend(f"{name} is named outside the scheme" for name in spares.misnamed)
 
     # Share of the placed cells
@@ -350,7 +380,7 @@ def run():
     # Groups
     for group in sorted(spares.groups, key=int):
         faults["mix"].extend(spares.mix_faults(group))
-        for kind, found in wiring_faults(layout, spares, group, chained).items():
+        for kind, found in wiring_faults(layout, spares, group, chained, edits).items():
             faults[kind].extend(found)
 
     # Reach
@@ -411,8 +441,10 @@ def run():
         kinds = ", ".join(f"{len(found)} {kind}" for kind, found in faults.items() if found)
         first = next(found[0] for found in faults.values() if found)
         finish(CHECK, "FAIL", f"{kinds} faults in {summary}, first {first}")
+    used = sum(1 for name in edits if name.startswith(spares.prefix))
+    listed = f", {used} spares wired as the edit list connects them" if edits else ""
     finish(CHECK, "PASS", f"{summary}, each group the mix with its ties, none on a pin channel, halo or fence, "
-                          f"{revision_count} revision cells in {revision_bits} pairs")
+                          f"{revision_count} revision cells in {revision_bits} pairs{listed}")
 
 
 main(CHECK, run)

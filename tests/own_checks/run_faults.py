@@ -88,6 +88,15 @@ def main():
         if len(base) != 2:
             print("faults: --base needs the base's DEF and its chain file")
             return 1
+    # A metal-only change's layout and edit list, for the spare check's edit list, follow --edits
+    edited = None
+    if "--edits" in paths:
+        at = paths.index("--edits")
+        edited = [os.path.abspath(os.path.join(ROOT, path)) for path in paths[at + 1:at + 3]]
+        del paths[at:at + 3]
+        if len(edited) != 2:
+            print("faults: --edits needs the change's DEF and its edit list")
+            return 1
     final_def, netlist, chains, floorplan, placed = [os.path.abspath(os.path.join(ROOT, path)) for path in
                                                      (paths[:5] if len(paths) > 4 else DEFAULTS)]
     os.makedirs(OUT, exist_ok=True)
@@ -130,6 +139,18 @@ def main():
         cases.append(("spare flop moved into an SRAM pin channel", "spares.py",
                       lambda: [plant("spare_in_channel", base_def, fault("spare_in_channel.def")), base_chains],
                       "keep-out"))
+
+    if base and edited:
+        edited_def, edit_list = edited
+
+        def tied_spare_listed(out):
+            with open(edit_list) as source, open(out, "w") as handle:
+                handle.write(source.read())
+                handle.write("connect spare_g05_xor2_0 A _16475_  # planted: the layout leaves this input tied\n")
+            return out
+
+        cases.append(("edit list naming a spare that the layout leaves tied", "spares.py",
+                      lambda: [edited_def, base[1], tied_spare_listed(fault("edits_tied_spare.txt"))], "edits faults"))
 
     passed = failed = 0
     for number, (name, script, arguments, expected) in enumerate(cases, 1):
