@@ -7,16 +7,18 @@ design = "$metal_build/design.json"
 # cfg_clk is core_clk divided by two at the source, with rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
-# Another pair of builds is judged with -D base_build=FOLDER -D metal_build=FOLDER
+# Another pair of builds is judged with -D base_build=FOLDER -D metal_build=FOLDER. The
+# change's edit stage proves its edited DEF before routing with -D metal_layout=patched.def.
 [vars]
 base_build = "build/8k60_base"
 metal_build = "build/8k60_metal"
+metal_layout = "final/haarlem_alf.def"
 
 # The resynthesis of the patched RTL, which the changed netlist must equal, and the
 # changed layout
 [files]
 synth = "$metal_build/synth/haarlem_alf.v"
-def = "$metal_build/final/haarlem_alf.def"
+def = "$metal_build/$metal_layout"
 gds = "$metal_build/final/haarlem_alf.gds"
 
 # Release 1.3's final layout is the start. Every cell, fill included, keeps its place and
@@ -28,9 +30,9 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: touched nets are routed with every other wire held"
 
-# Goals set before the run. The touched nets are those of the edit stage: ten that gain a
-# pin, seven that lose one, three idle revision nets and seven new ones, and one more for
-# each hold delay cell (none used).
+# Goals set before the run. The touched nets are those of the edit stage: nine that gain a
+# pin, seven that lose one (one of them gains another), three idle revision nets and ten
+# new ones, and one more for each hold delay cell (none used).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -49,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 29
 
 [[goal]]
 figure = "bench_ctu_cycles"

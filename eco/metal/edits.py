@@ -2,7 +2,8 @@
 """Edit list of release 1.4's metal-only change, from release 1.3's final netlist and DEF.
 
 Every term of the new logic is looked up by function: all nets are evaluated on random
-register states and compared with the RTL's expression of the term. The gates then come
+register states and compared with the RTL's expression of the term, and of the nets that
+give it the one with its wire lowest and nearest the spare is taken. The gates then come
 from the spare group that shares the error flags' clock leaf, the read term from the
 group nearest the response register, and the release field from the revision pairs.
 """
@@ -16,6 +17,11 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, __import__("os").path.dirname(__import__("os").path.abspath(__file__)))
 
 from netlist import WIDTH, Netlist
+from wires import shapes
+
+sys.path.insert(0, __import__("os").path.join(__import__("os").path.dirname(__import__("os").path.abspath(__file__)),
+                                               "../../base/trial"))
+from deftext import entries, read_lines
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="release 1.3's final netlist")
@@ -43,6 +49,17 @@ with open(args.def_file) as handle:
             places[match.group(1).replace("\\", "")] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
 if not places:
     sys.exit("edits: no components in the DEF")
+
+
+# Top metal of each net's wire. The router may tap a kept wire on any of its layers, so a
+# term is taken from a net whose wire stays low: a tap from V5 up would change a mask that
+# the change must leave alone.
+top_layer = {}
+for name, entry in entries(read_lines(args.def_file), "NETS").items():
+    segments, vias, patches = shapes(entry)
+    layers = [int(item[0][1:]) for item in segments | patches] + [int(via[0][4]) for via in vias]
+    top_layer[name.replace("\\", "")] = max(layers, default=0)
+HIGHEST = 5
 
 
 def gap(first, second):
@@ -101,10 +118,10 @@ TERMS = [
     ("kind_window", kind_window, "kind_window"),
     ("kind_register_n", ~kind_register & MASK, "no register decode (ID, STATUS, ERROR, COMMIT, RATE)"),
     ("clear_enable", clear_enable, "clear enable of the error flags"),
-    ("wdata5", register("access_wdata[5]"), "access_wdata[5]"),
+    ("wdata5_n", ~register("access_wdata[5]") & MASK, "access_wdata[5], inverted"),
     ("core_reset", core_reset, "core_reset"),
     ("kind_error", kind["error"], "kind_error"),
-    ("access_write", access_write, "access_write"),
+    ("access_write_n", ~access_write & MASK, "access_write, inverted"),
 ]
 
 # Nets by function
@@ -114,10 +131,6 @@ for net in netlist.driver:
         signatures[net] = netlist.value(net)
     except SystemExit:
         pass
-inverse_d = netlist.driver.get(response_d)
-if not inverse_d or not netlist.cells[inverse_d[0]][0].startswith("INV"):
-    sys.exit(f"edits: rsp_rdata[5]'s D ({response_d}) is not driven by an inverter")
-response_inverse = netlist.cells[inverse_d[0]][1]["A"]
 
 CLOCK_NET = re.compile(r"^(clknet_|net_clk|.*_clk$)")
 
@@ -125,7 +138,7 @@ CLOCK_NET = re.compile(r"^(clknet_|net_clk|.*_clk$)")
 def usable(net):
     if CLOCK_NET.match(net) or "scan_enable" in net or net.startswith("spare_"):
         return False
-    return all(not netlist.cells[cell][0].startswith(("ICG", "TIE")) and pin not in ("CLK", "SE", "SI")
+    return all(not netlist.cells[cell][0].startswith(("ICG", "TIE")) and pin not in ("CLK", "SE")
                for cell, pin in netlist.loads.get(net, []))
 
 
@@ -136,10 +149,13 @@ def pins_of(net):
 
 def nearest_net(term, value, point):
     hits = [net for net, signature in signatures.items() if signature == value and usable(net)]
-    if not hits:
-        sys.exit(f"edits: no net of release 1.3 gives {term}")
-    return min(hits, key=lambda net: (min(gap(point, places[cell]) for cell in pins_of(net) if cell in places),
-                                      len(netlist.loads.get(net, []))))
+    low = [net for net in hits if top_layer.get(net, 0) <= HIGHEST]
+    if not low:
+        sys.exit(f"edits: no net of release 1.3 with its wire on M{HIGHEST} or below gives {term} "
+                 f"({len(hits)} nets give it)")
+    return min(low, key=lambda net: (top_layer.get(net, 0) > 3,
+                                     min(gap(point, places[cell]) for cell in pins_of(net) if cell in places),
+                                     len(netlist.loads.get(net, []))))
 
 
 # Spare groups
@@ -200,27 +216,34 @@ def term_net(term, point):
     for name, value, text in TERMS:
         if name == term:
             net = nearest_net(term, value, point)
-            cone.append((text, net, netlist.driver[net][0], netlist.cells[netlist.driver[net][0]][0]))
+            cone.append((text, net, netlist.driver[net][0], netlist.cells[netlist.driver[net][0]][0],
+                         f"M{top_layer.get(net, 0)}"))
             return net
     raise KeyError(term)
 
 
 point = centre(state_group)
 inverter = take(state_group, "inv")
+data_inverter = take(state_group, "inv")
 clear_gate = take(state_group, "nand2")
 set_gate = take(state_group, "nor2")
 sum_gate = take(state_group, "aoi22")
 reset_gate = take(state_group, "nor2")
 read_point = centre(read_group)
 product_gate = take(read_group, "nand2")
-response_gate = take(read_group, "oai21")
+product_inverter = take(read_group, "inv")
+response_gate = take(read_group, "aoi21")
+response_inverter = take(read_group, "inv")
 
 bit = PREFIX + "error_unmapped"
 not_clear = PREFIX + "clear5_n"
 set_part = PREFIX + "set5_part"
 next_n = PREFIX + "error5_next_n"
 next_state = PREFIX + "error5_next"
+data = PREFIX + "wdata5"
 read_n = PREFIX + "read5_n"
+read = PREFIX + "read5"
+response_next_n = PREFIX + "rsp_rdata5_next_n"
 response_next = PREFIX + "rsp_rdata5_next"
 
 lines.append(f"# Release 1.4 edit list, written by eco/metal/edits.py from {args.netlist} and {args.def_file}")
@@ -231,8 +254,10 @@ lines.append(f"# ERROR bit 5 in {flop} (group {state_group}, clock {flop_pins['C
 # Next state
 connect(inverter, "A", flop_output, "error_flags[5] from the flop's QN")
 connect(inverter, "Y", bit, "error_flags[5]")
+connect(data_inverter, "A", term_net("wdata5_n", point), "write data bit 5, inverted")
+connect(data_inverter, "Y", data, "write data bit 5")
 connect(clear_gate, "A", term_net("clear_enable", point), "clear enable of the error flags")
-connect(clear_gate, "B", term_net("wdata5", point), "write data bit 5")
+connect(clear_gate, "B", data, "write data bit 5")
 connect(clear_gate, "Y", not_clear, "not clear5")
 connect(set_gate, "A", term_net("register_access_n", point), "register_access inverted")
 connect(set_gate, "B", term_net("kind_window", point), "kind_window")
@@ -251,13 +276,17 @@ connect(flop, "D", next_state, "error_flags[5] takes its next state, off the gro
 connect(product_gate, "A", term_net("kind_error", read_point), "kind_error")
 connect(product_gate, "B", bit, "error_flags[5]")
 connect(product_gate, "Y", read_n, "not (kind_error and error_flags[5])")
-connect(response_gate, "A1", read_n, "read term, inverted")
-connect(response_gate, "A2", term_net("access_write", read_point), "access_write")
-connect(response_gate, "B", response_inverse, "release 1.3's next state of rsp_rdata[5], inverted")
-connect(response_gate, "Y", response_next, "old next state or the read term")
-connect(response, "D", response_next, f"rsp_rdata[5] off {response_d}, release 1.3's inverter")
-cone.append(("rsp_rdata[5] next state, inverted", response_inverse, netlist.driver[response_inverse][0],
-             netlist.cells[netlist.driver[response_inverse][0]][0]))
+connect(product_inverter, "A", read_n, "kind_error and error_flags[5], inverted")
+connect(product_inverter, "Y", read, "kind_error and error_flags[5]")
+connect(response_gate, "A1", read, "read term: kind_error and error_flags[5]")
+connect(response_gate, "A2", term_net("access_write_n", read_point), "read term: not access_write")
+connect(response_gate, "B", response_d, "release 1.3's next state of rsp_rdata[5]")
+connect(response_gate, "Y", response_next_n, "old next state or the read term, inverted")
+connect(response_inverter, "A", response_next_n, "old next state or the read term, inverted")
+connect(response_inverter, "Y", response_next, "old next state or the read term")
+connect(response, "D", response_next, f"rsp_rdata[5] off {response_d}, which now feeds the AOI21")
+cone.append(("rsp_rdata[5] next state", response_d, netlist.driver[response_d][0],
+             netlist.cells[netlist.driver[response_d][0]][0], f"M{top_layer.get(response_d, 0)}"))
 
 # Release field
 release = int(args.release, 16)
@@ -283,7 +312,7 @@ for index in range(8, 16):
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 with open(args.cone, "w") as handle:
-    handle.write("# term\tnet\tdriver\tcell\n")
+    handle.write("# term\tnet\tdriver\tcell\ttop metal\n")
     for entry in cone:
         handle.write("\t".join(entry) + "\n")
     for name in sorted(taken):

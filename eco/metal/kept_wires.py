@@ -15,6 +15,10 @@ sys.path.insert(0, __import__("os").path.join(__import__("os").path.dirname(__im
 
 from deftext import entries, read_lines, write_section
 
+sys.path.insert(0, __import__("os").path.dirname(__import__("os").path.abspath(__file__)))
+
+from wires import covered, shapes
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True)
 parser.add_argument("--final", required=True)
@@ -24,66 +28,6 @@ parser.add_argument("--out", help="the final DEF with dropped old patches put ba
 parser.add_argument("--near", help="shapes of lost pins, LAYER X0 Y0 X1 Y1 a line, beside which the router may rewire")
 parser.add_argument("--reach", type=int, default=1000, help="how far from a lost pin, in DEF units")
 args = parser.parse_args()
-
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-
-
-def shapes(entry):
-    """Segments (layer, x0, y0, x1, y1), vias (name, x, y) and patches (layer, x, y, rect) of a net."""
-    text = " ".join(line.strip() for line in entry)
-    index = text.find(" + ROUTED")
-    if index < 0:
-        return set(), set(), set()
-    text = text[index + 3:]
-    text = re.split(r" \+ (?!ROUTED|NEW)", text)[0].rstrip(" ;")
-    segments, vias, patches = set(), set(), set()
-    for piece in re.split(r"\b(?:ROUTED|NEW)\b", text):
-        words = piece.split()
-        if not words:
-            continue
-        layer = words[0]
-        rest = " ".join(words[1:])
-        rest = re.sub(r"\b(TAPER|TAPERRULE \S+|STYLE \d+|MASK \d+)\b", "", rest)
-        rect = re.search(r"RECT\s*\(([^)]*)\)", rest)
-        tokens = re.findall(r"\([^)]*\)|[A-Za-z_]\S*", re.sub(r"RECT\s*\([^)]*\)", "", rest))
-        points = []
-        last = (None, None)
-        for token in tokens:
-            if token.startswith("("):
-                x, y = token.strip("()").split()[:2]
-                point = (int(last[0]) if x == "*" else int(x), int(last[1]) if y == "*" else int(y))
-                if points:
-                    (x0, y0), (x1, y1) = points[-1], point
-                    if (x0, y0) != (x1, y1):
-                        segments.add((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
-                points.append(point)
-                last = point
-            else:
-                if not points:
-                    raise SystemExit(f"kept_wires: a via without a point in '{piece.strip()[:80]}'")
-                vias.add((token, *points[-1]))
-        if rect and points:
-            patches.add((layer, *points[-1], rect.group(1).strip()))
-    return segments, vias, patches
-
-
-def covered(segment, pool):
-    """Whether a segment lies within the union of the collinear segments of a pool."""
-    layer, x0, y0, x1, y1 = segment
-    if y0 == y1:
-        spans = sorted((a, c) for lay, a, b, c, d in pool if lay == layer and b == d == y0)
-        low, high = x0, x1
-    else:
-        spans = sorted((b, d) for lay, a, b, c, d in pool if lay == layer and a == c == x0)
-        low, high = y0, y1
-    reach = low
-    for start, end in spans:
-        if start <= reach:
-            reach = max(reach, end)
-        if reach >= high:
-            return True
-    return reach >= high
-
 
 def patch_covered(patch, pool):
     """Whether a patch's metal lies under the new wire, which the router may have run across it.
@@ -152,7 +96,7 @@ if args.out:
     final = entries(final_lines, "NETS")
     print(f"kept_wires: {restored} dropped patches of old wires put back, into {args.out}")
 failures = []
-lines = [f"# old wire of each net that only gained pins, against the final DEF ({args.final})",
+lines = [f"# old wire of each listed net, against the final DEF ({args.final})",
          f"{'net':<40} {'segments':>9} {'vias':>6} {'patches':>8} {'new segments':>13} {'new vias':>9}  result"]
 for name in gained:
     if name not in base or name not in final:

@@ -39,7 +39,7 @@ define metal_stage
 endef
 
 .PHONY: metal_src metal_design metal_synth metal_edits metal_route metal_final metal_views metal_function_checks \
-	metal_own_checks metal_views_check metal_figures metal_pin_timing
+	metal_own_checks metal_views_check metal_figures metal_pin_timing metal_pictures
 
 metal_src: $(METAL_SRC)/design.json
 metal_design: $(METAL_DESIGN)
@@ -79,8 +79,10 @@ metal_function_checks: $(METAL_SRC)/design.json $(METAL_DESIGN)
 	signoff run signoff/haarlem_alf_8k60_metal.toml -D metal_build=$(METAL_BUILD) -D base_build=$(METAL_BASE) \
 		--only design,bench --out $(CI_OUT)/metal_function
 
-# Resynthesis of the patched RTL, which the changed netlist must equal
-metal_synth: $(METAL_SRC)/design.json
+# Resynthesis of the patched RTL, which the changed netlist must equal. The make of the
+# change's folder keeps its own content stamps, so asking it again costs nothing.
+metal_synth: $(METAL_BUILD)/synth/$(DESIGN).v
+$(METAL_BUILD)/synth/$(DESIGN).v: $(METAL_SRC)/design.json FORCE
 	$(METAL_MAKE) synth
 
 # Edit list
@@ -105,13 +107,17 @@ $(METAL_EDIT_OUTPUTS) &: $(METAL_STAMPS)/edit.sum
 		METAL_BASE_FINAL=$(abspath $(METAL_BASE_FINAL)) METAL_EDITS=$(abspath $(METAL_BUILD)/edits_logic.txt))
 	@test -s $(METAL_BUILD)/patched.def
 
-# Equivalence of the edited netlist with the patched RTL, before any routing
-$(eval $(call metal_stamp,equiv,$(METAL_BUILD)/edited.v $(METAL_SRC)/design.json $(METAL_SRC)/rtl/files.f \
-	$(wildcard $(METAL_SRC)/rtl/*.sv) $(EQUIV_FILES)))
-$(METAL_BUILD)/equiv/passed: $(METAL_STAMPS)/equiv.sum
+# Equivalence of the edited netlist with the resynthesis of the patched RTL, before any
+# routing. The team's equivalence tool gave no answer on release 1.3's own final netlist
+# (no relation found between the registers), so the sign-off command's equiv check proves
+# the edited DEF against the resynthesis instead.
+$(eval $(call metal_stamp,equiv,$(METAL_BUILD)/patched.def $(METAL_BUILD)/synth/$(DESIGN).v $(METAL_DESIGN) \
+	signoff/haarlem_alf_8k60_metal.toml signoff/haarlem_alf_8k60.limits.toml))
+$(METAL_BUILD)/proof/passed: $(METAL_STAMPS)/equiv.sum
 	@rm -f $@
-	$(EQUIV_RUN) -netlist $(METAL_BUILD)/edited.v -out $(METAL_BUILD)/equiv -files $(METAL_SRC)/rtl/files.f \
-		-lanes $(LANES) -threads $(THREADS) 2>&1 | tee $(METAL_LOGS)/equiv.log
+	signoff run signoff/haarlem_alf_8k60_metal.toml -D metal_build=$(METAL_BUILD) -D base_build=$(METAL_BASE) \
+		-D metal_layout=patched.def --only equiv --out $(METAL_BUILD)/proof 2>&1 | tee $(METAL_LOGS)/equiv.log
+	grep -q "^PASS  equiv" $(METAL_LOGS)/equiv.log
 	touch $@
 
 # Nets that lost pins, cut back to the wire that their remaining pins need
@@ -128,7 +134,7 @@ $(METAL_TRIM_OUTPUTS) &: $(METAL_STAMPS)/trim.sum
 
 # Touched nets routed in a scratch session with every other wire held. Those that come
 # with a wire keep it.
-$(eval $(call metal_stamp,route,$(METAL_BUILD)/trimmed.def $(METAL_BUILD)/touched_nets.txt $(METAL_BUILD)/equiv/passed \
+$(eval $(call metal_stamp,route,$(METAL_BUILD)/trimmed.def $(METAL_BUILD)/touched_nets.txt $(METAL_BUILD)/proof/passed \
 	eco/metal/route_held.tcl $(METAL_SCRIPTS)))
 $(METAL_BUILD)/routed.def $(METAL_BUILD)/route_drc.rpt &: $(METAL_STAMPS)/route.sum
 	$(call metal_stage,route_held,METAL_PATCHED_DEF=$(METAL_BUILD)/trimmed.def \
@@ -177,10 +183,25 @@ metal_pin_timing: $(METAL_FINAL)/$(DESIGN).v
 		cat $(METAL_REPORTS)/metal_pins_$$mode.rpt; \
 	done
 
-# Cells, nets, wire and vias by layer against release 1.3
-$(METAL_BUILD)/figures.txt: $(METAL_FINAL)/$(DESIGN).def $(METAL_BUILD)/route_drc.rpt base/trial/figures.py
+# Cells, nets, wire and vias by layer against release 1.3, and the masks that differ
+$(METAL_BUILD)/figures.txt: $(METAL_FINAL)/$(DESIGN).def $(METAL_BUILD)/route_drc.rpt base/trial/figures.py \
+		eco/metal/masks.py eco/metal/wires.py
 	$(PYTHON) base/trial/figures.py --base $(METAL_BASE_FINAL)/$(DESIGN).def --trial $(METAL_FINAL)/$(DESIGN).def \
 		--touched $(METAL_BUILD)/touched_nets.txt --drc $(METAL_BUILD)/route_drc.rpt --out $@
+	$(PYTHON) eco/metal/masks.py --base $(METAL_BASE_FINAL)/$(DESIGN).def --final $(METAL_FINAL)/$(DESIGN).def \
+		--out $(METAL_BUILD)/masks.txt
+
+# Before and after pictures of the changed area, for runs/
+METAL_PICTURES := $(foreach view,before after,runs/$(DESIGN)_metal_$(view).png)
+metal_pictures: $(METAL_PICTURES)
+$(eval $(call metal_stamp,pictures,$(METAL_BASE_FINAL)/$(DESIGN).def $(METAL_FINAL)/$(DESIGN).def $(METAL_BUILD)/edits.txt \
+	eco/metal/picture_metal.py eco/picture_eco.py))
+$(METAL_BUILD)/$(DESIGN)_metal_before.png $(METAL_BUILD)/$(DESIGN)_metal_after.png &: $(METAL_STAMPS)/pictures.sum
+	$(PYTHON) eco/metal/picture_metal.py --base-def $(METAL_BASE_FINAL)/$(DESIGN).def --eco-def $(METAL_FINAL)/$(DESIGN).def \
+		--edits $(METAL_BUILD)/edits.txt $(addprefix --lef ,$(GDS_LEFS)) --before $(METAL_BUILD)/$(DESIGN)_metal_before.png \
+		--after $(METAL_BUILD)/$(DESIGN)_metal_after.png 2>&1 | tee $(METAL_LOGS)/pictures.log
+runs/$(DESIGN)_metal_%.png: $(METAL_BUILD)/$(DESIGN)_metal_%.png
+	cp $< $@
 
 # Hand-off views, one corner a session, as the flow writes them
 METAL_VIEW_FILES := $(addprefix $(METAL_VIEWS)/$(DESIGN),.odb .def .gds .v _physical.v .lef \
@@ -234,6 +255,6 @@ metal_own_checks: $(METAL_FINAL)/$(DESIGN).v $(METAL_VIEWS)/manifest.txt
 	$(MAKE) --no-print-directory own_checks OWN_CHECKS_DIR=$(METAL_BUILD)/own_checks \
 		OWN_CHECK_DEF=$(METAL_FINAL)/$(DESIGN).def OWN_CHECK_NETLIST=$(METAL_FINAL)/$(DESIGN).v \
 		OWN_CHECK_CHAINS=$(METAL_BASE)/results/scan_chains.txt OWN_CHECK_FLOORPLAN=$(METAL_BASE)/results/1_floorplan.odb \
-		VIEWS=$(METAL_VIEWS) OWN_CHECK_SPARES=1 OWN_CHECK_EDITS=$(METAL_BUILD)/edits.txt
+		OWN_CHECK_LEF=$(METAL_VIEWS)/$(DESIGN).lef OWN_CHECK_SPARES=1 OWN_CHECK_EDITS=$(METAL_BUILD)/edits.txt
 
 endif

@@ -79,16 +79,18 @@ foreach net [$block getNets] {
 puts "route_held: $held nets held, $routed nets to route"
 
 # Routes
-# The touched nets first stay on M2 and M3, so the masks from V3 up are kept. If the
-# router leaves markers there, their wires go and they are routed again on the clock
-# leaves' layers, up to M5.
+# The touched nets' guides first stay on M2 and M3, so the masks from V3 up are kept. If
+# the router leaves markers there, their new wires go and they are routed again on the
+# clock leaves' layers, up to M5. The detailed router leaves the guides where it must, so
+# its top layer is M5 throughout: a net that kept a wire above it would be routed anew.
 foreach {layer share} $route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
 foreach top [list M3 $rules(leaf_top)] {
     route_nets_on_layers [dict keys $touched] $rules(route_bottom) $top
     global_route -allow_congestion -congestion_report_file $out/route_congestion.rpt -verbose
-    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1 \
+        -top_routing_layer $rules(leaf_top)
     set channel [open $out/route_drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel

@@ -8,6 +8,7 @@ OWN_CHECK_DEF = $(FINAL_DEF)
 OWN_CHECK_NETLIST = $(if $(FINAL),$(FINAL)/$(DESIGN).v)
 OWN_CHECK_CHAINS = $(if $(RESULTS),$(RESULTS)/scan_chains.txt)
 OWN_CHECK_FLOORPLAN = $(if $(RESULTS),$(RESULTS)/1_floorplan.odb)
+OWN_CHECK_LEF = $(if $(VIEWS),$(VIEWS)/$(DESIGN).lef)
 
 # Spare check, turned on by release 1.3's build, and the edit list of a metal-only
 # change that uses spares
@@ -22,7 +23,7 @@ clock_tree $(OWN_CHECK_DEF)
 slvt_share $(OWN_CHECK_DEF)
 clock_trunks $(OWN_CHECK_DEF)
 reserved_tracks $(OWN_CHECK_DEF)
-abstract_tracks $(if $(VIEWS),$(VIEWS)/$(DESIGN).lef) $(OWN_CHECK_DEF)
+abstract_tracks $(OWN_CHECK_LEF) $(OWN_CHECK_DEF)
 padding $(OWN_CHECK_DEF)
 floorplan_utilization $(OWN_CHECK_FLOORPLAN)
 pass_through $(OWN_CHECK_DEF)
