@@ -769,8 +769,8 @@ was under way; the release's own layout was built after it.
      - The RTL patch ORs the term in at the response register, as the edit
        does, and the edited netlist is proved equal to the patched RTL before
        any routing.
-     - The equivalence run of the edit stage and the sign-off command's equiv
-       check.
+     - The edit stage's proof before routing and the sign-off command's
+       equiv check on release 1.4.
    * - 76
      - The DRC deck checks a sample of the windows, so the new metal can go
        unchecked, as a strip of the trial did.
@@ -814,8 +814,9 @@ was under way; the release's own layout was built after it.
      - The range is unmapped in every respect: SLVERR at once with zero data,
        bit 5 alone, never bit 3 and no wait. NEW_LUMA decodes classes 0 to 24
        only, so ``kind_window`` is 0 there.
-     - The ``unmapped`` case's accesses at 0x6190, and the proof of the
-       edited netlist, which settles ``kind_window``'s net in every state.
+     - The ``unmapped`` case's read at 0x6190 with the window closed and its
+       write at 0x61A4 during a gather, and the proof of the edited netlist,
+       which settles ``kind_window``'s net in every state.
    * - 81
      - A write to a read-only window during a gather had two readings, a wait
        or an answer at once.
@@ -879,12 +880,13 @@ was under way; the release's own layout was built after it.
      - moderate
      - The edit stage times every touched pin at SS and FF on release 1.3's
        extraction, and the plan gives the figures.
-     - The edit stage's timing report (r34) and the sign-off slack check.
+     - The edit stage's timing report (r35) and the sign-off slack check.
    * - 89
      - Each hold delay cell adds a net, so the rerouted-nets goal of 27 would
        fail if one were used.
      - minor
-     - The goal is 27 plus one for each delay cell. The edit stage needed none.
+     - The goal is the touched nets plus one for each delay cell (29 for the
+       mapping as built). The edit stage needed none.
      - The frozen check's nets_rerouted figure.
    * - 90
      - The cone's nets were matched on biased random states, where a net with
@@ -892,8 +894,9 @@ was under way; the release's own layout was built after it.
        enable.
      - serious
      - The search only proposes nets. The edited netlist is proved equal to
-       the patched RTL over all states before any routing.
-     - The equivalence run of the edit stage.
+       the resynthesis of the patched RTL from any matching state before any
+       routing.
+     - The edit stage's proof before routing.
    * - 91
      - The response register is clocked behind a gate, so a term ORed in after
        the gate in the RTL would differ from the edit while the gate is
@@ -901,7 +904,7 @@ was under way; the release's own layout was built after it.
      - serious
      - The RTL ORs the term into the same gated register's next state, as the
        edit does, so the two agree with the gate closed too.
-     - The equivalence runs.
+     - The edit stage's proof and the sign-off command's equiv check.
    * - 92
      - The plan left out the ID constant's change and named the AO21's product
        wrongly.
@@ -937,6 +940,51 @@ was under way; the release's own layout was built after it.
      - The section follows Memory windows, the rows are split and the words
        are dropped.
      - The interface text.
+
+Rows 97 to 100 were found while building release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 97
+     - The team's equivalence tool gave no answer on the edited netlist after
+       12 minutes, and none on release 1.3's own final netlist either: it
+       found no relation between the registers and asked for the reset to be
+       named.
+     - moderate
+     - The edit stage proves the edited DEF against the resynthesis of the
+       patched RTL with the sign-off command's equiv check before routing,
+       and the sign-off run repeats it on the routed layout. A run of the tool
+       with the resets named is recorded with its outcome.
+     - The edit stage's proof (r35) and the tools README.
+   * - 98
+     - The first mapping took two terms from nets with wire on M6 and M7, and
+       the router tapped one of them on M6 for the new connection, which
+       changed V5 and M6.
+     - serious
+     - Terms come from nets whose wire stays on M5 or below, inverted where
+       only such a net gives them, with a spare inverter.
+     - The frozen check's layers V5 to M9 on release 1.4, and the mask table
+       of its record.
+   * - 99
+     - With its guides on M2 and M3, the router still took a reset copy up to
+       M7 beside the group.
+     - serious
+     - The detailed router's top layer is M5 throughout the change's route.
+     - The same frozen check and mask table.
+   * - 100
+     - The router keeps a loaded wire but may move it to make way, so the
+       cut-back tie nets changed beside their lost pins.
+     - minor
+     - The edit stage's check allows changes to a kept or cut-back wire only
+       within 1 um of a lost pin, and counts them.
+     - The edit stage's kept-wire reports (r35).
 
 Checked and found sound by the second review: the unmapped ranges between
 registers, after RATE and after each window; the answers to writes of

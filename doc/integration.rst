@@ -216,6 +216,35 @@ at ``axi_arvalid`` than it reads. The rising edge agrees within 0.24 ps, and
 so does every other port within 0.01 ps.
 
 
+Release 1.4, a metal-only change
+--------------------------------
+
+Release 1.4 is release 1.3 with ERROR bit 5 (an access to an unmapped address)
+and the ID 0xA1F0140C, made by changing metal alone on release 1.3's layout.
+Every cell, its place and its size are release 1.3's, and so are the pins,
+the clock trees and every mask from V5 up. The top takes it into release
+1.3's place, and release 1.3's clock arrivals stand.
+
+=================================  ======================  ================================
+item                               release 1.3             release 1.4
+=================================  ======================  ================================
+cells, places, pins, outline,      as above                the same (the sign-off
+clock trees                                                command's frozen check)
+ID register                        0xA1F0130C              0xA1F0140C
+ERROR register                     bits 4:0                bits 5:0, bit 5 unmapped access
+spares used                        none                    11 gates and 1 flop of groups
+                                                           17 and 27, 3 revision pairs
+masks that differ from 1.3         n/a                     M1 to M5 and V1 to V4 (r35)
+scan chains                        24, 596 to 597 flops    the same chains and order
+=================================  ======================  ================================
+
+The used spare flop (``spare_g17_flop_0``) keeps its place in its chain, so
+the tester's chain lengths and order do not change. Its capture in a scan
+test is now the bit's next state rather than a tie. The timing models and the
+abstract are written for release 1.4 as for release 1.3, and its models ask
+the same extra hold at ``axi_arvalid`` as release 1.3's (Timing models at
+axi_arvalid).
+
 Views
 -----
 

@@ -961,7 +961,7 @@ field to 0x14. It is built as a change of metal alone on release 1.3's routed
 layout: no cell is added, removed, moved or resized, and the base layers stay
 as they are. Releases 1.0 to 1.3 are unchanged. Figures of release 1.3 below
 are from its final layout as r31 rebuilt it, read by the change's own edit
-stage (r34) on that layout's extraction.
+stage (r35) on that layout's extraction.
 
 Function in the RTL
 ~~~~~~~~~~~~~~~~~~~
@@ -1014,26 +1014,29 @@ Each term of the change already exists as a net of release 1.3's final
 netlist. ``eco/metal/edits.py`` finds them by evaluating every net on 512
 random register states, with the decode flops and the reset mostly low,
 against the RTL's expression of the term. That is a search and no proof. The
-edited netlist is proved equal to the patched RTL before any routing, which
-settles every net in every state. Names are the layout's.
+edited netlist is proved equal to the resynthesis of the patched RTL before
+any routing, which settles every net in every state. Of the nets that give a
+term, the script takes one whose wire stays on M5 or below, preferring M3 or
+below and then the nearest. A new pin on a kept wire can be tapped on any of
+the wire's layers, and a tap from V5 up would change a mask that the change
+must leave alone (see Mappings tried). Names are the layout's.
 
-======================================  ===========  ==========================================
-term                                    net          driver
-======================================  ===========  ==========================================
-``register_access``, inverted           ``_16793_``  INVx1 ``_43379_``
-``kind_window``                         ``_16475_``  OR4x1 ``_43061_``
-no register flag, ``~(kind_id |         ``_16548_``  AND5x1 ``_43134_``, on the five flops' QN
-kind_status | kind_error |
+======================================  ===========  ================================  ========
+term                                    net          driver                            top wire
+======================================  ===========  ================================  ========
+``register_access``, inverted           ``_16793_``  INVx1 ``_43379_``                 M5
+``kind_window``                         ``_16475_``  OR4x1 ``_43061_``                 M5
+no register flag, ``~(kind_id |         ``_16548_``  AND5x1 ``_43134_`` on the five    M3
+kind_status | kind_error |                           flags' QN
 kind_commit | kind_rate)``
-clear enable of bits 0 to 4             ``_19894_``  INVx1 ``_46480_``
-``access_wdata[5]``                     ``_18355_``  INVx2 ``_44941_``
-``core_reset``                          ``net5568``  INVx1 ``rebuffer5568``, a copy of the reset
-                                                     tree beside the group
-``kind_error``                          ``_17120_``  INVx1 ``_43706_``
-``access_write``                        ``net1415``  INVx2 ``rebuffer1415``
-``rsp_rdata[5]`` D, inverted            ``_17318_``  OA211x2 ``_43904_``, read by INVx1
-                                                     ``_43905_`` into the flop's D
-======================================  ===========  ==========================================
+clear enable of bits 0 to 4             ``_19894_``  INVx1 ``_46480_``                 M3
+``access_wdata[5]``, inverted           ``_01193_``  the flop's QN                     M4
+``core_reset``                          ``net5354``  INVx1 ``rebuffer5354``, a copy    M3
+                                                     of the reset tree beside the group
+``kind_error``                          ``_17120_``  INVx1 ``_43706_``                 M4
+``access_write``, inverted              ``_16494_``  INVx1 ``_43080_``                 M2
+``rsp_rdata[5]`` D                      ``_17319_``  INVx1 ``_43905_``                 M3
+======================================  ===========  ================================  ========
 
 ``kind_mapped`` has no net of its own. ``access_reject``'s AO21 ANDs the
 inverted window OR (``_16476_``) with ``_16548_``, which is ``~kind_mapped``,
@@ -1044,32 +1047,33 @@ Spares and revision pairs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Spare groups are numbered as the base's spare stage placed them (the ECO-ready
-base section). The next state takes five gates and a flop of group 17 (centre
+base section). The next state takes six gates and a flop of group 17 (centre
 at 212.6, 104.8 um), whose centre is 7.6 um from ``error_flags[3]`` and whose
-flops share that flag's clock leaf. The read term takes two gates of group 27
-(237.5, 125.4 um), 9.2 um from ``rsp_rdata[5]``, where the response register
-and the OA211 that feeds it stand. The two centres are 45.5 um apart, so
-``error_unmapped`` carries the bit across.
+flops share that flag's clock leaf. The read term takes four gates of group
+27 (237.5, 125.4 um), 9.2 um from ``rsp_rdata[5]``. The two centres are 45.5 um
+apart, so ``error_unmapped`` carries the bit across.
 
-=========================  ==============================================  ========================
+=========================  ==============================================  ===========================
 spare                      function                                        output net
-=========================  ==============================================  ========================
+=========================  ==============================================  ===========================
 ``spare_g17_inv_0``        the bit, from the flop's QN                     ``eco14_error_unmapped``
-``spare_g17_nand2_0``      ``~clear5 = NAND(_19894_, _18355_)``            ``eco14_clear5_n``
+``spare_g17_inv_1``        ``access_wdata[5]`` from ``_01193_``            ``eco14_wdata5``
+``spare_g17_nand2_0``      ``~clear5 = NAND(_19894_, wdata5)``             ``eco14_clear5_n``
 ``spare_g17_nor2_0``       ``register_access & ~kind_window =              ``eco14_set5_part``
                            NOR(_16793_, _16475_)``
 ``spare_g17_aoi22_0``      ``~(error_unmapped & ~clear5 |                  ``eco14_error5_next_n``
                            set5_part & _16548_)``
-``spare_g17_nor2_1``       ``NOR(net5568, error5_next_n)``                 ``eco14_error5_next``
+``spare_g17_nor2_1``       ``NOR(net5354, error5_next_n)``                 ``eco14_error5_next``
 ``spare_g17_flop_0``       the bit, D from ``eco14_error5_next``           ``spare_g17_flop_0_QN``
 ``spare_g27_nand2_0``      ``NAND(_17120_, error_unmapped)``               ``eco14_read5_n``
-``spare_g27_oai21_0``      ``~((read5_n | net1415) & _17318_)``            ``eco14_rsp_rdata5_next``
-=========================  ==============================================  ========================
+``spare_g27_inv_0``        ``kind_error & error_unmapped``                 ``eco14_read5``
+``spare_g27_aoi21_0``      ``~(read5 & _16494_ | _17319_)``                ``eco14_rsp_rdata5_next_n``
+``spare_g27_inv_1``        release 1.3's D or the read term                ``eco14_rsp_rdata5_next``
+=========================  ==============================================  ===========================
 
-The OAI21 gives ``~_17318_ | (kind_error & error_unmapped & ~access_write)``,
-release 1.3's D ORed with the read term, and drives ``rsp_rdata[5]``'s D. The
-old INVx1 ``_43905_`` then drives nothing, and its net ``_17319_`` loses the
-flop's D.
+The last inverter gives ``_17319_ | (kind_error & error_unmapped &
+~access_write)``, release 1.3's D ORed with the read term, and drives
+``rsp_rdata[5]``'s D. ``_17319_`` leaves the flop's D for the AOI21's B.
 
 The release field goes from 0x13 to 0x14, so three revision pairs change. Bits
 8 and 9 move from their TIEHIx1 to their TIELOx1, and bit 10 from its TIELOx1
@@ -1101,50 +1105,69 @@ Hold is judged at FF against the grade's 8 ps hold margin, beyond the hold
 uncertainty of the constraints, and setup at SS, at every pin that the change
 touches. The edit stage times each one on release 1.3's extraction, with the
 new nets unextracted, and the flow constraints leave ``scan_en`` free, so the
-shift paths are timed too. Before routing (r34) every pin met both with room.
+shift paths are timed too. Before routing (r35) every pin met both with room.
 
 ====================================  ==========  ========  ==========================================
 pin                                   setup SS    hold FF   worst hold path
 ====================================  ==========  ========  ==========================================
-``spare_g17_flop_0/D``                309.1 ps    35.3 ps   the flop's own loop
+``spare_g17_flop_0/D``                273.4 ps    46.5 ps   the flop's own loop
 ``spare_g17_flop_0/SI``               740.9       14.9      chain, from ``spare_g17_flop_1``
-``u_cand_table.gathering/SI``         739.1       15.1      chain, from the bit's flop
-``u_regs.rsp_rdata[5]/D``             121.8       20.3      from the bit's flop, launched at the
-                                                            ungated leaf, captured behind the gate
-``spare_g17_nor2_1/A`` (reset)        466.8       107.8     core reset
-``spare_g27_oai21_0/A2``              551.1       60.1      ``access_write``
+``u_cand_table.gathering/SI``         730.0       18.3      chain, from the bit's flop
+``u_regs.rsp_rdata[5]/D``             55.4        58.6      release 1.3's own D cone
+``spare_g17_nor2_1/A`` (reset)        583.4       58.5      core reset
+``spare_g27_aoi21_0/A2``              441.1       113.3     ``access_write``
 ====================================  ==========  ========  ==========================================
 
 The response register is clocked behind its gate, later than the ungated
-leaf, so the read term is its shortest path and the one to watch once wired.
-Where a pin misses, the edit stage puts the nearest free HB2xp67 of the spare
-groups in front of it, one at a time, and no other cell. Each delay cell adds
-one new net. The sign-off run times the routed change at SS, TT and FF in both
-modes.
+leaf, and the new AOI21 and inverter add to its D cone, so its setup is the
+figure to watch once wired. Where a pin misses hold, the edit stage puts the
+nearest free HB2xp67 of the spare groups in front of it, one at a time, and no
+other cell. Each delay cell adds one new net. None was needed. The sign-off
+run times the routed change at SS, TT and FF in both modes.
 
 Nets that change
 ~~~~~~~~~~~~~~~~
 
 Nets that only gain a pin keep their wire, and only the new connection is
-routed: ``_16793_``, ``_16475_``, ``_16548_``, ``_19894_``, ``_18355_``,
-``net5568``, ``_17120_``, ``net1415``, ``_17318_`` and
-``spare_g17_flop_0_QN``. Nets that lose a pin lose the wire that served only
-that pin: the tie nets ``spare_g17_lo`` (eleven gate inputs), ``spare_g17_hi``
-(the flop's D) and ``spare_g27_lo`` (five gate inputs), ``_17319_``
-(``rsp_rdata[5]``'s D, after which it has one pin and no wire), and the three
-revision bit nets, which also gain the other tie cell. Their old wire lies on
-M2 and M3 with V1 and V2 alone. The three idle tie cells' nets move too, with
-one pin and no wire. Seven nets are new, one for each gate's output. That
-makes 27 touched nets, and no clock net among them.
+routed: ``_16793_``, ``_16475_``, ``_16548_``, ``_19894_``, ``_01193_``,
+``net5354``, ``_17120_``, ``_16494_`` and ``spare_g17_flop_0_QN``. Nets that lose a
+pin lose the wire that served only that pin, back to the nearest branch: the
+tie nets ``spare_g17_lo`` (eight gate inputs), ``spare_g17_hi`` (the AOI22's four
+inputs and the flop's D) and ``spare_g27_lo`` (seven gate inputs), ``_17319_``
+(``rsp_rdata[5]``'s D, which then gains the AOI21's B) and the three revision
+bit nets, which also gain the other tie cell. Their old wire lies on M2 and
+M3 with V1 and V2 alone. The three idle tie cells' nets move too, with one
+pin and no wire. Ten nets are new, one for each gate's output. That makes 29
+touched nets, and no clock net among them.
+
+The router keeps a loaded wire and may move it only to make way, so a net
+that keeps its wire can change beside a lost pin. The edit stage's own
+checks compare every kept wire with release 1.3 and every cut-back wire with
+the cut, and allow the router's changes within 1 um of a lost pin alone.
 
 Layers and masks
 ~~~~~~~~~~~~~~~~
 
-The new connections are routed on M2 and M3 first, then up to M5 where the
-router leaves markers, so the masks that can change are M1 to M5 and V1 to
-V4. A change from V5 up is a failed mapping, and the frozen check fails it.
-The goal is M2 and M3 with V1 and V2, four masks, and the record gives wire
-and vias by layer against release 1.3.
+The new connections' guides lie on M2 and M3 first, then up to M5 where the
+router leaves markers, and the detailed router's top layer is M5 throughout,
+so the masks that can change are M1 to M5 and V1 to V4. A change from V5 up
+is a failed mapping, and the frozen check fails it. The goal is M2 and M3 with
+V1 and V2, four masks. A new pin on a kept wire may still be tapped on M4 or
+M5 where that wire runs, and the record gives wire and vias by layer against
+release 1.3.
+
+Mappings tried
+~~~~~~~~~~~~~~
+
+The first mapping took ``access_wdata[5]`` from ``_18355_`` and ``access_write``
+from ``net1415``, whose wires reach M7 and M6, and ORed the read term in with
+one OAI21 on ``_17318_``. The router tapped ``_18355_``'s M6 wire for the new
+NAND2 input, with a new V5 via and M5 and M4 stubs, so V5 and M6 changed. The
+second, as built, takes both terms inverted from nets whose wire stays low
+(``_01193_`` through a spare inverter, and ``_16494_`` into an AOI21 and an
+inverter). Its first route still jumped a reset copy to M7 beside the group,
+because the detailed router leaves the guides where it must, so its top layer
+was then held at M5. Both mappings were proved equal to the patched RTL.
 
 Sign-off targets
 ~~~~~~~~~~~~~~~~
@@ -1154,5 +1177,5 @@ Its equivalence check compares the changed netlist with the resynthesis of the
 patched RTL, and its frozen check starts from release 1.3's final layout,
 keeping base layers, ports, pins, pin order and outline and leaving V5 to M9
 unchanged. The goals are 0 cells added, removed, moved and resized, and at
-most 27 nets rerouted (the touched nets above, plus one for each hold delay
+most 29 nets rerouted (the touched nets above, plus one for each hold delay
 cell). The goal counts touched nets, some of which end with no wire.
