@@ -41,6 +41,20 @@ haarlem_alf-8k60-base,setup_slack_ns,0.022305
 haarlem_alf-8k60-base,synth_cells,39819
 haarlem_alf-8k60-base,timed_endpoints,47379
 haarlem_alf-8k60-base,wire_length_um,648384
+haarlem_alf-8k60-metal,bench_ctu_cycles,9496
+haarlem_alf-8k60-metal,cell_area_um2,8903.39
+haarlem_alf-8k60-metal,core_area_um2,39424.3
+haarlem_alf-8k60-metal,die_area_um2,41262.6
+haarlem_alf-8k60-metal,excepted_endpoints,12
+haarlem_alf-8k60-metal,exceptions,5
+haarlem_alf-8k60-metal,hold_slack_ns,0.006038
+haarlem_alf-8k60-metal,max_delays_ns,8.815
+haarlem_alf-8k60-metal,period_ns,0.855
+haarlem_alf-8k60-metal,power_mw,80.2871
+haarlem_alf-8k60-metal,setup_slack_ns,0.022188
+haarlem_alf-8k60-metal,synth_cells,39857
+haarlem_alf-8k60-metal,timed_endpoints,47381
+haarlem_alf-8k60-metal,wire_length_um,648618
 haarlem_alf-eco,bench_ctu_cycles,9496
 haarlem_alf-eco,cell_area_um2,8772.95
 haarlem_alf-eco,core_area_um2,39424.3
