@@ -2,7 +2,11 @@
 
 CI_OUT := build/ci
 
-.PHONY: function_checks lanes8_bench model_checks equiv_placed early_placed
+.PHONY: function_checks lanes8_bench model_checks equiv_placed early_placed patched_copies
+
+# The includes after this one name the copies, so the recipe asks for them.
+patched_copies:
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(BASE_SRC)/design.json $(METAL_SRC)/design.json
 
 function_checks:
 	signoff run signoff/haarlem_alf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
