@@ -85,6 +85,13 @@ metal_synth: $(METAL_BUILD)/synth/$(DESIGN).v
 $(METAL_BUILD)/synth/$(DESIGN).v: $(METAL_SRC)/design.json FORCE
 	$(METAL_MAKE) synth
 
+# Release 1.3's final layout, which the change starts from, as release 1.3's own make
+# builds it. Its make must not see this rule, since there the same files are its own.
+ifneq ($(BUILD),$(BASE_BUILD))
+$(addprefix $(METAL_BASE_FINAL)/$(DESIGN),.def .v _slow.spef _fast.spef) &: $(BASE_SRC)/design.json $(BASE_DESIGN)
+	$(BASE_MAKE) final
+endif
+
 # Edit list
 # The release field comes from the patched RTL, so the edits and the RTL agree.
 $(eval $(call metal_stamp,edits,$(METAL_BASE_FINAL)/$(DESIGN).v $(METAL_BASE_FINAL)/$(DESIGN).def \
