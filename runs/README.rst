@@ -114,6 +114,13 @@ r32    0ac2717    release run on      +22.3     0.0       +6.0      n/a       0 
 r33    493ed0c    release run on      +22.3     0.0       +6.0      n/a       0      SIGNOFF PASS, 30 passed,      ``r31_release_1_3.rst``
                   release 1.3 (r31                                                   nothing pending
                   build)
+r34    eab3111    release 1.3's       n/a       n/a       n/a       n/a       n/a    model over the block by 5.23  ``r34_views_reading.rst``
+                  models at                                                          to 2.60 ps at all 64 table
+                  axi_arvalid                                                        points; the writer's cause
+r35    14c4fc2    release 1.4,        +22.2     0.0       +6.0      n/a       0      0 cells added, moved or       ``r35_release_1_4.rst``
+                  metal-only, to                                                     resized, 26 nets rerouted,
+                  GDS, views and                                                     V5 up unchanged; SIGNOFF
+                  sign-off                                                           PASS, 29 passed
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

@@ -6,6 +6,34 @@ which rebuilds every earlier release too. The README's table gives the main
 figures of each. This file keeps the longer account of each release, newest
 first.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ERROR bit 5, set by an access to an unmapped
+address, and the release field 0x14, made by changing metal alone on release
+1.3's final layout (specification, Metal-only change). Its function is three
+patches on release 1.3's patched copy (``eco/metal/``), and its layout is a
+scripted stage on release 1.3's final DEF: an edit list found by function in
+release 1.3's netlist, the edits timed on release 1.3's extraction, a proof
+against the resynthesis of the patched RTL before routing, the nets that lost
+pins cut back, and the touched nets routed with every other wire held and
+their old wires kept. Its sign-off configuration is
+``signoff/haarlem_alf_8k60_metal.toml``, whose frozen table holds base layers,
+ports, pins, pin order and outline to release 1.3's DEF and V5 to M9
+unchanged. ``make metal_final metal_views`` builds it into
+``build/8k60_metal``.
+
+Its plan was reviewed once and its section and the interface text once more
+before the RTL patch (design review rows 73 to 96), and rows 97 to 100 were
+found while building. The first mapping tapped an M6 wire and was dropped. The
+second (r35) rewired 11 spares of two groups and three revision pairs, 29
+touched nets, with no cell added, removed, moved or resized and nothing from
+V5 up changed, and nine masks differ from release 1.3 (M1 to M5, V1 to V4).
+The sign-off command gave **SIGNOFF PASS** (29 passed) on the development
+build, the own checks passed 11 of 11, and the views check leaves release
+1.3's ``axi_arvalid`` row open. A clean ``make signoff`` of all five releases
+has not run yet.
+
 Release 1.3
 -----------
 
