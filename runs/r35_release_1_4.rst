@@ -102,7 +102,30 @@ pin                                   func setup  func     shift       shift
 ====================================  ==========  =======  ==========  =======
 
 Functional mode disables the scan inputs' checks, so SI is timed in shift
-mode alone. The response register's setup went from 55.4 ps before routing
+mode alone. The response register's worst setup path (``make
+metal_pin_timing``, ``reports/metal_paths_func.rpt``, trimmed) runs through
+release 1.3's read multiplexer and then the two new cells::
+
+  Startpoint: u_regs.kind_error$_SDFF_PP0_
+  Endpoint: u_regs.rsp_rdata[5]$_SDFF_PP0_
+     Cap   Slew  Delay   Time   Description
+           28.0    3.1  289.8 ^ u_regs.kind_error$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+    11.2  145.3  125.1  414.9 ^ u_regs.kind_error$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+    13.9  146.5  103.7  518.7 v _43706_/Y (INVx1_ASAP7_75t_L)
+     6.3   39.0   60.0  578.7 v _43707_/Y (OR2x2_ASAP7_75t_L)
+    ...
+     0.8   18.3   38.3  959.5 v _43904_/Y (OA211x2_ASAP7_75t_L)
+     3.2   42.6   25.7  985.2 ^ _43905_/Y (INVx1_ASAP7_75t_L)
+     1.2   36.1   18.6 1003.8 v spare_g27_aoi21_0/Y (AOI21x1_ASAP7_75t_L)
+     1.9   32.0   23.7 1027.5 ^ spare_g27_inv_1/Y (INVx1_ASAP7_75t_L)
+                       1067.3   data required time
+                         39.3   slack (MET)
+
+Most of the loss is not the two new cells (42 ps) but the load that the
+change hung on ``_17120_``: the INVx1 ``_43706_`` now also drives the 45 um
+branch to group 27's NAND2 (13.9 fF, 146 ps of slew at SS). A spare buffer
+near ``_43706_`` would have taken that branch off it; it was not needed for
+the 8 ps hold margin or for setup, so it was left out. The response register's setup went from 55.4 ps before routing
 to 39.3 ps, the AOI21 and the inverter now being on its D cone. The block's
 worst paths are release 1.3's: setup +22.2 ps (``s2_cost[16]`` to
 ``s3_total[59]``), hold +6.0 ps at FF.

@@ -56,3 +56,20 @@ foreach name [lsort -unique $pins] {
 }
 close $report
 puts [exec cat $::env(FLOW_REPORTS)/metal_pins_$mode.rpt]
+
+# Full paths through the response register's D and the bit flop's D and scan input
+set paths $::env(FLOW_REPORTS)/metal_paths_$mode.rpt
+file delete $paths
+foreach {name delay corner} {
+    {u_regs.rsp_rdata[5]$_SDFF_PP0_/D} max slow
+    {u_regs.rsp_rdata[5]$_SDFF_PP0_/D} min fast
+    spare_g17_flop_0/D max slow
+    spare_g17_flop_0/D min fast
+    spare_g17_flop_0/SI min fast
+} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    with_output_to_variable text {report_checks -through $pin -path_delay $delay -corner $corner -format full_clock_expanded -fields {slew cap} -digits 1}
+    set channel [open $paths a]
+    puts $channel "# $name, $delay at $corner\n$text"
+    close $channel
+}
