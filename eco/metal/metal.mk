@@ -67,6 +67,9 @@ $(METAL_SRC)/design.json: $(METAL_STAMPS)/src.sum
 	$(PYTHON) eco/relocate.py --copy $(METAL_SRC) $(METAL_SRC)/design.json
 	@test -s $@
 
+# Files of the copy that later stages read, made with it
+$(METAL_SRC)/rtl/alf_regs.sv $(METAL_SRC)/rtl/files.f: $(METAL_SRC)/design.json
+
 $(eval $(call metal_stamp,design,$(METAL_SRC)/design.json grade/design.py))
 $(METAL_DESIGN): $(METAL_STAMPS)/design.sum
 	$(PYTHON) grade/design.py --clock core_clk=0.855 --clock cfg_clk=1.710 \
