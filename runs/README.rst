@@ -121,6 +121,9 @@ r35    14c4fc2    release 1.4,        +22.2     0.0       +6.0      n/a       0 
                   metal-only, to                                                     resized, 26 nets rerouted,
                   GDS, views and                                                     V5 up unchanged; SIGNOFF
                   sign-off                                                           PASS, 29 passed
+r36    af3114f    clean rebuild of    n/a       n/a       n/a       n/a       0      1.3 identical to r31, 1.4     ``r35_release_1_4.rst``
+                  releases 1.3 and                                                   identical to r35
+                  1.4 to GDS, views
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

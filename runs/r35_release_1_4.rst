@@ -190,6 +190,19 @@ passed with no violation, and together the five covered all 21::
 ``build/8k60_metal/drc_windows.txt``). A window counts as checked when a draw's
 window GDS centres on it; the draws ran 206 of the die's 435 windows in all.
 
+Clean rebuild (r36)
+-------------------
+
+On a clean clone (113e922, with af3114f), ``build/`` linked to an empty
+folder, ``make metal_final metal_views`` built release 1.3 from its committed
+scripts and then release 1.4 on it, at 8 threads. The first try stopped
+after release 1.3's layout (322 s), because the edit stage's stamp named the
+patched copy's ``alf_regs.sv`` before any rule made it. With that rule added
+(af3114f) the rest took 379 s. Release 1.3's final DEF came out identical to
+r31's (``5997d995...``) and release 1.4's to r35's (``2b4abf47...``). The two
+GDS files differ only in the date fields of their library and structure
+records. No sign-off run was made on r36, since its DEF is r35's.
+
 What was not run or not met
 ---------------------------
 
@@ -197,5 +210,5 @@ The team's equivalence tool was not used for the proof (above). The four-mask
 goal was missed (nine masks). The own checks' planted faults were run for the
 spare check's edit list alone (``edits faults`` on r35's layout), not the whole
 ``own_checks_faults`` set. ``make signoff`` on a clean clone, with all five
-configurations, has not run yet, so release 1.4's figures are those of this
-development build.
+configurations, has not run yet, so release 1.4's sign-off figures are those
+of this development build, whose DEF the clean rebuild r36 reproduced.
