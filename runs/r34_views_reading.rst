@@ -64,6 +64,16 @@ views keep the writer's default. The row stays in the pending list
 size and direction: pessimistic by 5.23, 3.39 and 2.60 ps at SS, TT and FF.
 The rising edge agrees within 0.24 ps, and every other port within 0.01 ps.
 
+The views check now reads ``signoff/pending``: a finding under a listed row
+is reported as open and leaves the check's exit at 0, and a listed row
+without a finding fails it. After the rows were added,
+``make base_views_check`` gave ``OPEN`` at SS, TT and FF and passed the
+abstract (exit 0). With a planted row for ``axi_awvalid``, under which
+nothing fails, the FF comparison gave::
+
+  compare_timing: fast hold axi_awvalid: listed as pending, but no finding; remove the row
+  compare_timing: FAIL fast: 0 findings over 2 ps and 2%, 3 explained, 1 open on the pending list, 1 pending rows without a finding, 0 ports not compared
+
 What was not done: the table's values between points were not compared, the
 variants (constraints, uncertainty, coupling, scan enable, the treatment off)
 ran at FF only, and the writer's own delay of ``_66705_`` cannot be read out,
