@@ -124,6 +124,13 @@ r35    14c4fc2    release 1.4,        +22.2     0.0       +6.0      n/a       0 
 r36    af3114f    clean rebuild of    n/a       n/a       n/a       n/a       0      1.3 identical to r31, 1.4     ``r35_release_1_4.rst``
                   releases 1.3 and                                                   identical to r35
                   1.4 to GDS, views
+r37    9c88a3d    make signoff on a   +22.2     0.0       +6.0      92        0      1.0 to 1.4: SIGNOFF PASS,     ``r37_make_signoff.rst``
+                  clean checkout,                                                    DEFs identical to r31 and
+                  five releases                                                      r35; exit 0, 1.3 and 1.4
+                                                                                     views open at axi_arvalid
+r38    9c88a3d    release run on      +22.2     0.0       +6.0      n/a       0      SIGNOFF PASS, 30 passed,      ``r37_make_signoff.rst``
+                  release 1.4 (r37                                                   nothing pending
+                  build)
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

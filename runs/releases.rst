@@ -31,8 +31,15 @@ touched nets, with no cell added, removed, moved or resized and nothing from
 V5 up changed, and nine masks differ from release 1.3 (M1 to M5, V1 to V4).
 The sign-off command gave **SIGNOFF PASS** (29 passed) on the development
 build, the own checks passed 11 of 11, and the views check leaves release
-1.3's ``axi_arvalid`` row open. A clean ``make signoff`` of all five releases
-has not run yet.
+1.3's ``axi_arvalid`` row open. One clean ``make signoff`` of all five
+releases (r37, 11,939 s, exit 0) rebuilt release 1.4 to the development
+build's DEF and gave the same: **SIGNOFF PASS** on all five configurations,
+the own checks passed on each layout, and the views checks of releases 1.3
+and 1.4 end open at ``axi_arvalid`` with their rows listed
+(``runs/r37_make_signoff.rst``). Release 1.4 is commit 9c88a3d, the commit
+r37 was cloned from. Its release run on r37's build (``--release``, r38) gave
+**SIGNOFF PASS** with nothing pending (30 passed, lock and record among
+them).
 
 Release 1.3
 -----------
