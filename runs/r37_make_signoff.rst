@@ -148,6 +148,16 @@ latency). The cause of the ``axi_arvalid`` difference is the model writer's
 (``r34_views_reading.rst``); it stays a listed miss, and the integration
 notes give its size and direction.
 
+Mask record
+-----------
+
+After r37 ended, ``make metal_figures`` on r37's build (nothing rebuilt)
+wrote release 1.4's layer and mask record against release 1.3's DEF of the
+same run, the same as r35's: 0 cells added, removed, moved or resized, 29
+nets touched, 0 untouched nets changed, 0 router markers; wire +106.3 um on
+M2, +105.6 on M3, +1.8 on M4 and +19.8 on M5 by the layer sums, and masks
+changed 9 (M1, V1, M2, V2, M3, V3, M4, V4, M5), with V5 to M9 unchanged.
+
 What was not run
 ----------------
 
