@@ -1,6 +1,8 @@
 # Synthesis of haarlem_alf: gatesyn tools/synth.tcl [-files F] [-out DIR] [-lanes N] [-threads N] [-sdc F]
+#     [-sdc-dirs {DIR ...}]
 
-set options [dict create -files rtl/files.f -out build/synth/lanes12 -lanes 12 -threads 4 -sdc constraints/flow.sdc]
+set options [dict create -files rtl/files.f -out build/synth/lanes12 -lanes 12 -threads 4 -sdc constraints/flow.sdc \
+    -sdc-dirs /opt/signoff]
 foreach {name value} $argv {
     if {![dict exists $options $name]} { error "unknown option $name" }
     dict set options $name $value
@@ -53,7 +55,13 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n cfg_rst_n fab_rst_n}
 
 # Constraints
-read_sdc -read_dir /opt/signoff [dict get $options -sdc]
+# The SDC may source files from each folder of -sdc-dirs, besides its own. Release 1.5
+# adds the constraints folder, so that its grade SDC's port budgets and margins are read.
+set read_dirs {}
+foreach dir [dict get $options -sdc-dirs] {
+    lappend read_dirs -read_dir [file normalize $dir]
+}
+read_sdc {*}$read_dirs [dict get $options -sdc]
 
 # Synthesis margin
 # Placement adds wire delay, scan muxes and padding spread that the estimate here does

@@ -6,7 +6,8 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # Synthesis of rtl/files.f under the flow SDC into $(SYNTH_DIR)/haarlem_alf.v
-SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_FILES) -out $(SYNTH_DIR) -lanes $(LANES) -threads $(THREADS) -sdc $(FLOW_SDC)
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl -files $(RTL_FILES) -out $(SYNTH_DIR) -lanes $(LANES) -threads $(THREADS) -sdc $(FLOW_SDC) \
+	$(if $(SYNTH_SDC_DIRS),-sdc-dirs "$(SYNTH_SDC_DIRS)")
 
 # One layout stage script, which ends with a non-zero exit when its checks fail
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
