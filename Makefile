@@ -396,6 +396,7 @@ include base/base.mk
 include base/trial/trial.mk
 include eco/metal/metal.mk
 include power/power.mk
+include scripts/power/duty.mk
 
 # Sign-off: release 1.0's layout, the release 1.1 ECO on it, the 8K60 grade, the ECO-ready
 # base and release 1.4's metal-only change on it, each to GDS and views, then the sign-off
