@@ -132,16 +132,41 @@ if {[info exists cts(gate_copy_units)]} {
 }
 
 # SRAM clock pins off
+# Where each SRAM's clock is gated in its wrapper, the gate's clock pin is taken off in
+# its place, since the builder would leave the gate's one-sink net unbuffered.
+set sram_gated [expr {[info exists cts(sram_gates)] && $cts(sram_gates)}]
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $cts(sram_clock_pin)]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $cts(sram_clock)} {
-        flow_fail "SRAM [$inst getName] is not clocked straight from $cts(sram_clock)"
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        flow_fail "SRAM [$inst getName] has no clock"
         continue
     }
-    $iterm disconnect
+    if {!$sram_gated} {
+        if {[[$iterm getNet] getName] ne $cts(sram_clock)} {
+            flow_fail "SRAM [$inst getName] is not clocked straight from $cts(sram_clock)"
+            continue
+        }
+        $iterm disconnect
+        lappend sram_pins $iterm
+        continue
+    }
+    set gate ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            set gate [$other getInst]
+        }
+    }
+    if {$gate eq "" || [llength [[$iterm getNet] getITerms]] != 2
+        || [[[$gate findITerm CLK] getNet] getName] ne $cts(sram_clock)} {
+        flow_fail "SRAM [$inst getName] is not clocked through a gate of its own on $cts(sram_clock)"
+        continue
+    }
+    [$gate findITerm CLK] disconnect
     lappend sram_pins $iterm
+    lappend sram_gates $gate
 }
 flow_stop_on_failure cts
 
@@ -226,7 +251,11 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 set target [expr {[mean_clock_arrival $cts(sram_clock) slow] - $cts(sram_clock_lead)}]
 set halo [expr {round($floorplan(halo) * $dbu)}]
-foreach iterm $sram_pins {
+set ungated_pins $sram_pins
+if {$sram_gated} {
+    set ungated_pins {}
+}
+foreach iterm $ungated_pins {
     set sram [$iterm getInst]
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -285,6 +314,79 @@ foreach iterm $sram_pins {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
     puts [format "cts: %s through its own %s on %s, %+.1f ps from its target, of %d feeds" \
         $name $cell [$feed getName] $gap [llength $feeds]]
+}
+estimate_parasitics -placement
+
+# Gated SRAM clocks onto the register tree
+# An ICGx1 cannot drive the SRAM clock pin within the slew limit, so a buffer of the
+# tree's sizes stands between the gate and the macro. Both stand just north of the SRAM
+# row, outside the pin channel, where the grid is whole. The gate's feed and the buffer's
+# size are chosen as for an ungated SRAM, with the window widened by the gate's delay.
+foreach iterm $sram_pins gate $sram_gates {
+    if {!$sram_gated} break
+    set sram [$iterm getInst]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [$sram getBBox]
+    set west [expr {$px < ([$macro xMin] + [$macro xMax]) / 2}]
+    set x [expr {$west ? [$macro xMin] - 2 * $halo : [$macro xMax] + 2 * $halo}]
+    set y [expr {[$macro yMax] + $halo + round($cts(sram_gate_rise) * $dbu)}]
+
+    set ranked {}
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] bx by
+        lappend ranked [list [expr {abs($bx - $x) + abs($by - $y)}] $buffer]
+    }
+    set feeds {}
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$cts(sram_feed_candidates) - 1}]] {
+        foreach net [feeds_of [lindex $entry 1] $cts(sram_feed_levels)] {
+            if {$net in $feeds} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set arrival [get_property [get_pins [[$other getInst] getName]/Y] arrival_max_rise]
+                if {$arrival >= $target - $cts(sram_gate_delay_max) && $arrival <= $target - $cts(sram_gate_delay_min)} {
+                    lappend feeds $net
+                }
+            }
+        }
+    }
+    if {[llength $feeds] == 0} {
+        flow_fail "no feed for [$sram getName] arrives between [expr {$target - $cts(sram_gate_delay_max)}] and [expr {$target - $cts(sram_gate_delay_min)}] ps"
+        flow_stop_on_failure cts
+    }
+
+    $gate setLocation [expr {$x - round($cts(sram_gate_offset) * $dbu)}] $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect [lindex $feeds 0]
+    set name [$sram getName]/$cts(sram_clock_pin)
+    insert_buffer -buffer_cell [lindex $cts(sram_buffers) 0] -load_pins [get_pins $name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_gate_buffer -net_name sram_gate_clock
+    set buffer ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+
+    set best ""
+    foreach feed $feeds {
+        foreach cell $cts(sram_buffers) {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $feed
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set gap [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
+            if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
+                set best [list $gap $feed $cell]
+            }
+        }
+    }
+    lassign $best gap feed cell
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $feed
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "cts: %s through %s and its own %s on %s, %+.1f ps from its target, of %d feeds" \
+        $name [$gate getName] $cell [$feed getName] $gap [llength $feeds]]
 }
 estimate_parasitics -placement
 
