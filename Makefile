@@ -362,6 +362,14 @@ $(REPORTS)/check_placement.rpt: $(STAMPS)/check_placement.sum
 	@grep -h -e '^CHECK' $(LOGS)/check_placement.log > $@
 check_placement: $(REPORTS)/check_placement.rpt
 
+# Hold cells on the 100 worst setup paths at SS, on the final layout
+HOLD_SETUP_REPORT := $(REPORTS)/hold_on_setup.rpt
+.PHONY: hold_on_setup
+hold_on_setup: $(RESULTS)/12_finish.odb $(FINAL)/$(DESIGN)_slow.spef
+	HOLD_SETUP_SPEF=$(FINAL)/$(DESIGN)_slow.spef HOLD_SETUP_PATHS=100 HOLD_SETUP_REPORT=$(abspath $(HOLD_SETUP_REPORT)) \
+		$(PNR_RUN) scripts/hold_on_setup.tcl > $(LOGS)/hold_on_setup.log 2>&1 || { tail -n 5 $(LOGS)/hold_on_setup.log; exit 1; }
+	tail -n 1 $(HOLD_SETUP_REPORT)
+
 # Hold endpoints and hold buffers by class at FF, before repair and on the final layout
 .PHONY: hold_classes
 hold_classes: $(RESULTS)/7_1_scan_order.odb $(RESULTS)/12_finish.odb
@@ -399,15 +407,17 @@ include power/power.mk
 include scripts/power/duty.mk
 
 # Sign-off: release 1.0's layout, the release 1.1 ECO on it, the 8K60 grade, the ECO-ready
-# base and release 1.4's metal-only change on it, each to GDS and views, then the sign-off
-# command on the five configurations, the own checks and the views against the block on
-# the five layouts; each always runs, and any one failing fails the target. The sign-off
-# runs go one after the other, because two side by side came near the machine's 48 GB
-# and one was killed when other jobs shared it. Release 1.4's configuration is recorded
-# before its goals are judged against the record.
-.PHONY: signoff
-signoff: final views eco_final eco_views grade_final grade_views base_final base_views metal_synth metal_final metal_views
+# base, release 1.4's metal-only change on it and release 1.5's low-power layout, each to
+# GDS and views, then the final DEFs of releases 1.0 to 1.4 against their released
+# checksums, the sign-off command on the six configurations, the own checks and the views
+# against the block on the six layouts; each always runs, and any one failing fails the
+# target. The sign-off runs go one after the other, because two side by side came near
+# the machine's 48 GB and one was killed when other jobs shared it.
+.PHONY: signoff released_defs released_defs_fault
+signoff: final views eco_final eco_views grade_final grade_views base_final base_views metal_synth metal_final metal_views \
+		power_final power_views
 	status=0; \
+	scripts/released_defs.sh $(RELEASED_DEFS) || status=1; \
 	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
 		--out build/signoff/haarlem_alf-eco || status=1; \
@@ -417,14 +427,26 @@ signoff: final views eco_final eco_views grade_final grade_views base_final base
 		--out build/signoff/haarlem_alf-8k60-base || status=1; \
 	signoff run signoff/haarlem_alf_8k60_metal.toml -D base_build=$(BASE_BUILD) -D metal_build=$(METAL_BUILD) \
 		--out $(METAL_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/haarlem_alf_8k60_power.toml -D metal_build=$(METAL_BUILD) -D power_build=$(POWER_BUILD) \
+		--out $(POWER_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	$(MAKE) --no-print-directory grade_own_checks || status=1; \
 	$(MAKE) --no-print-directory base_own_checks || status=1; \
 	$(MAKE) --no-print-directory metal_own_checks || status=1; \
+	$(MAKE) --no-print-directory power_own_checks || status=1; \
 	$(MAKE) --no-print-directory views_check || status=1; \
 	$(MAKE) --no-print-directory eco_views_check || status=1; \
 	$(MAKE) --no-print-directory grade_views_check || status=1; \
 	$(MAKE) --no-print-directory base_views_check || status=1; \
 	$(MAKE) --no-print-directory metal_views_check || status=1; \
+	$(MAKE) --no-print-directory power_views_check || status=1; \
 	exit $$status
+
+# Final DEFs of releases 1.0 to 1.4 against r37's checksums, and the same check on a
+# changed copy, which it must fail
+RELEASED_DEFS := runs/released_defs.sha256
+released_defs:
+	scripts/released_defs.sh $(RELEASED_DEFS)
+released_defs_fault: $(FINAL_DEF)
+	scripts/released_defs.sh $(RELEASED_DEFS) --fault build/released_defs_fault
