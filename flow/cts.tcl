@@ -319,19 +319,81 @@ estimate_parasitics -placement
 
 # Gated SRAM clocks onto the register tree
 # An ICGx1 cannot drive the SRAM clock pin within the slew limit, so a buffer of the
-# tree's sizes stands between the gate and the macro. Both stand just north of the SRAM
-# row, outside the pin channel, where the grid is whole. The gate's feed and the buffer's
-# size are chosen as for an ungated SRAM, with the window widened by the gate's delay.
+# tree's sizes stands between the gate and the macro. A small buffer stands ahead of the
+# gate's clock pin, so that the net feeding it keeps only buffer inputs as sinks and stays
+# a trunk net (a gate's clock pin counts as a register clock sink), and a drive buffer
+# beside the feed's driver takes the branch off the feed, with a repeater half way, since
+# the branches run 23 to 215 um from the upper tree near the north edge, and one buffer
+# gave 95 ps of slew at the far end at SS (release 1.5's third layout). Feed buffer, gate and output
+# buffer stand in a row west to east just north of their SRAM's halo, on the pin side, and
+# a row that meets a pass-through fence moves out of it. For the row's SRAMs that is
+# above the row; for the two lower SRAMs of the set store column it is inside the
+# column's pin channel, where release 1.4's SRAM clock buffers stood (an exception to the
+# rule that keeps gates and root buffers out of the channels, stated in the plan). They
+# are legalized before the feed is chosen. The feed, among the nets that drive the leaf
+# buffers nearest the spot and the nets above them, and the output buffer's size are
+# tried in turn: a pair whose slew at the macro pin at SS passes the bound is dropped, and
+# of the rest the pair whose SRAM clock arrives nearest its target at SS is kept.
+proc sram_gate_fence {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+                return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return {}
+}
+
+# The branch to a gate row leaves its feed through a buffer of its own beside the feed's
+# driver, so that the feed carries one more buffer input and not the branch's wire: hung
+# on the feeds straight, the ten branches slowed the root net and put 51 ps on the
+# registers' mean insertion at SS (release 1.5's second layout).
+proc feed_spot {net} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            lassign [[$other getInst] getLocation] fx fy
+            return [list [expr {$fx / double($dbu)}] [expr {$fy / double($dbu)}]]
+        }
+    }
+    error "feed [$net getName] has no driving cell"
+}
+
+set gate_rows {}
+set core [$block getCoreArea]
+if {$sram_gated} {
+    puts [format "cts: core_clk mean at SS %.1f ps before the gated SRAM branches" [mean_clock_arrival $cts(sram_clock) slow]]
+}
 foreach iterm $sram_pins gate $sram_gates {
     if {!$sram_gated} break
     set sram [$iterm getInst]
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set macro [$sram getBBox]
     set west [expr {$px < ([$macro xMin] + [$macro xMax]) / 2}]
     set x [expr {$west ? [$macro xMin] - 2 * $halo : [$macro xMax] + 2 * $halo}]
     set y [expr {[$macro yMax] + $halo + round($cts(sram_gate_rise) * $dbu)}]
+    set offset [expr {round($cts(sram_gate_offset) * $dbu)}]
+    set height [[$gate getMaster] getHeight]
+    # A row that meets a pass-through fence goes down to the rows between the fence and
+    # the SRAM's halo where they hold it, and otherwise out of the fence towards the
+    # core's middle.
+    set fence [sram_gate_fence [expr {$x - 2 * $offset}] $y [expr {$x + $offset}] [expr {$y + $height}]]
+    if {$fence ne ""} {
+        lassign $fence fx0 fy0 fx1 fy1
+        set low [expr {$fy0 - $height - ($fy0 - [$core yMin]) % $height}]
+        if {$low >= [$macro yMax] + $halo} {
+            puts [format "cts: %s gate row moved %.2f um down out of a fence" [$sram getName] [expr {($y - $low) / double($dbu)}]]
+            set y $low
+        } else {
+            set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+            set shift [expr {$fx0 + $fx1 < 2 * $middle ? $fx1 - ($x - 2 * $offset) + $offset / 2 : $fx0 - ($x + $offset) - $offset / 2}]
+            puts [format "cts: %s gate row moved %+.2f um out of a fence" [$sram getName] [expr {$shift / double($dbu)}]]
+            set x [expr {$x + $shift}]
+        }
+    }
 
     set ranked {}
     foreach buffer $leaf_buffers {
@@ -356,39 +418,105 @@ foreach iterm $sram_pins gate $sram_gates {
         flow_stop_on_failure cts
     }
 
-    $gate setLocation [expr {$x - round($cts(sram_gate_offset) * $dbu)}] $y
+    $gate setLocation [expr {$x - $offset}] $y
     $gate setPlacementStatus PLACED
     [$gate findITerm CLK] connect [lindex $feeds 0]
     set name [$sram getName]/$cts(sram_clock_pin)
-    insert_buffer -buffer_cell [lindex $cts(sram_buffers) 0] -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell [lindex $cts(sram_gate_buffers) 0] -load_pins [get_pins $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name sram_gate_buffer -net_name sram_gate_clock
+    insert_buffer -buffer_cell $cts(sram_gate_feed_buffer) -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr {($x - 2 * $offset) / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_gate_feed -net_name sram_gate_feed
     set buffer ""
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { set buffer [$other getInst] }
     }
+    set feed_buffer ""
+    foreach other [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$other isOutputSignal]} { set feed_buffer [$other getInst] }
+    }
+    insert_buffer -buffer_cell $cts(sram_gate_drive_buffer) -load_pins [get_pins [$feed_buffer getName]/A] \
+        -location [feed_spot [lindex $feeds 0]] -buffer_name sram_gate_drive -net_name sram_gate_branch
+    lassign [feed_spot [lindex $feeds 0]] fx fy
+    set rx [expr {($fx + ($x - 2 * $offset) / double($dbu)) / 2}]
+    set ry [expr {($fy + $y / double($dbu)) / 2}]
+    insert_buffer -buffer_cell $cts(sram_gate_drive_buffer) -load_pins [get_pins [$feed_buffer getName]/A] \
+        -location [list $rx $ry] -buffer_name sram_gate_repeater -net_name sram_gate_branch
+    set repeater ""
+    foreach other [[[$feed_buffer findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} { set repeater [$other getInst] }
+    }
+    set drive_buffer ""
+    foreach other [[[$repeater findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} { set drive_buffer [$other getInst] }
+    }
+    lappend gate_rows [list $iterm $gate $feed_buffer $buffer $drive_buffer $repeater $feeds]
+}
 
-    set best ""
-    foreach feed $feeds {
-        foreach cell $cts(sram_buffers) {
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect $feed
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            set gap [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
-            if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
-                set best [list $gap $feed $cell]
+if {$sram_gated} {
+    detailed_placement
+    foreach row $gate_rows {
+        foreach inst [lrange $row 1 5] {
+            set ibox [$inst getBBox]
+            if {[sram_gate_fence [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] ne ""} {
+                flow_fail "[$inst getName] stands in a pass-through fence"
             }
         }
     }
-    lassign $best gap feed cell
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $feed
+    flow_stop_on_failure cts
+    # The branches' own buffers load the feeds a little, so the target is taken again
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival $cts(sram_clock) slow] - $cts(sram_clock_lead)}]
+    puts [format "cts: gated SRAM clock target at SS %.1f ps" $target]
+}
+
+foreach row $gate_rows {
+    lassign $row iterm gate feed_buffer buffer drive_buffer repeater feeds
+    set name [[$iterm getInst] getName]/$cts(sram_clock_pin)
+    lassign [$feed_buffer getLocation] bx by
+    set best ""
+    set rejected 0
+    foreach feed $feeds {
+        lassign [feed_spot $feed] fx fy
+        $drive_buffer setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
+        $repeater setLocation [expr {round(($fx * $dbu + $bx) / 2)}] [expr {round(($fy * $dbu + $by) / 2)}]
+        foreach cell $cts(sram_gate_buffers) {
+            [$drive_buffer findITerm A] disconnect
+            [$drive_buffer findITerm A] connect $feed
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set gap [expr {[get_property [get_pins $name] arrival_max_rise] - $target}]
+            set slew [get_property [get_pins $name] slew_max_rise]
+            if {$slew > $cts(sram_gate_slew_max)} {
+                incr rejected
+                continue
+            }
+            if {$best eq "" || abs($gap) < abs([lindex $best 0])} {
+                set best [list $gap $feed $cell $slew]
+            }
+        }
+    }
+    if {$best eq ""} {
+        flow_fail "no feed and buffer for $name keep its slew within $cts(sram_gate_slew_max) ps"
+        flow_stop_on_failure cts
+    }
+    lassign $best gap feed cell slew
+    lassign [feed_spot $feed] fx fy
+    $drive_buffer setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
+    $repeater setLocation [expr {round(($fx * $dbu + $bx) / 2)}] [expr {round(($fy * $dbu + $by) / 2)}]
+    [$drive_buffer findITerm A] disconnect
+    [$drive_buffer findITerm A] connect $feed
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    puts [format "cts: %s through %s and its own %s on %s, %+.1f ps from its target, of %d feeds" \
-        $name [$gate getName] $cell [$feed getName] $gap [llength $feeds]]
+    lassign [$gate getLocation] gx gy
+    puts [format "cts: %s through %s, %s, %s and %s, its own %s on %s, %+.1f ps from its target, slew %.1f ps, of %d feeds (%d pairs over the slew limit), gate at %.2f %.2f" \
+        $name [$drive_buffer getName] [$repeater getName] [$feed_buffer getName] [$gate getName] $cell [$feed getName] $gap $slew \
+        [llength $feeds] $rejected [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
 }
 estimate_parasitics -placement
+if {$sram_gated} {
+    puts [format "cts: core_clk mean at SS %.1f ps after the gated SRAM branches" [mean_clock_arrival $cts(sram_clock) slow]]
+}
 
 # Trunk rule
 set trunks 0
