@@ -105,6 +105,41 @@ for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
     report_timing_summary eco_round$round
 }
 
+# Clock leaves on the trunk layers
+# The detailed router may take a clock leaf net that it routes again beside a round's nets
+# up to the trunk layers, past the layer range that the leaf nets keep (release 1.5's
+# first layout, one net on M6). Such a net loses its wire and is routed again alone,
+# at most twice; where none strays, nothing changes.
+proc stray_leaves {} {
+    global rules
+    set strays {}
+    foreach entry [clock_nets] {
+        lassign $entry net clock kind
+        if {$kind ne "leaf"} continue
+        foreach segment [wire_segments $net] {
+            if {[lindex $segment 0] in $rules(trunk_layers)} {
+                lappend strays $net
+                break
+            }
+        }
+    }
+    return $strays
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set strays [stray_leaves]
+    if {[llength $strays] == 0} break
+    puts "eco: pass $pass routes [llength $strays] clock leaf nets again, [[lindex $strays 0] getName] first"
+    keep_clock_layers
+    global_route -start_incremental
+    foreach net $strays {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
+    extract_corners 11_eco_leaves$pass
+    report_timing_summary eco_leaves$pass
+}
+
 # Reports
 report_timing_summary eco
 report_checks -path_delay max -group_path_count $place(path_count) -sort_by_slack -format full_clock_expanded \
@@ -113,10 +148,11 @@ report_checks -path_delay min -group_path_count $place(path_count) -sort_by_slac
     -fields {slew cap fanout} > $reports/eco_hold_paths.rpt
 
 # Checks and results
-# Without a round, the router's report of the detailed routing stands for this stage.
+# Without a round or a pass, the router's report of the detailed routing stands for this
+# stage.
 global_connect
 write_db $results/11_eco.odb
-if {$round == 1} {
+if {$round == 1 && $pass == 1} {
     file copy -force $reports/detail_route_drc.rpt $reports/eco_drc.rpt
 }
 check_routed_design eco $reports/eco_drc.rpt
