@@ -93,6 +93,20 @@ def run():
     if not os.path.isdir(folder):
         fail(CHECK, f"cannot run: {folder} does not exist")
     limits = {mode: clock_path_limits(mode_files(folder, files)) for mode, files in modes().items()}
+    # A limit given by the build (--limit PS) holds on every clock in every mode, beside or
+    # in place of the SDC's: release 1.5's build gives the specification's clock-pin slew,
+    # so that its gated SRAM branches are read at every corner.
+    given = option("--limit")
+    if given:
+        try:
+            value = float(given)
+        except ValueError:
+            fail(CHECK, f"cannot run: --limit {given} is not a number of ps")
+        with open("design.json") as handle:
+            every_clock = [clock["port"] for clock in json.load(handle)["clocks"]]
+        for mode in limits:
+            for clock in every_clock:
+                limits[mode][clock] = min(value, limits[mode].get(clock, value))
     if option("--corner"):
         mode = option("--mode")
         measure_corner(path, option("--corner"), mode, folder, option("--spef"), limits[mode])
@@ -106,6 +120,7 @@ def run():
     over_limit = 0
     for mode in [mode for mode in modes() if limits[mode]]:
         arguments = [os.path.abspath(path), "--mode", mode, "--constraints", os.path.abspath(folder)]
+        arguments += ["--limit", given] if given else []
         arguments += ["--spef", spef] if spef else []
         for corner, lines in run_corners(CHECK, os.path.abspath(__file__), arguments).items():
             worst = None

@@ -15,6 +15,10 @@ OWN_CHECK_LEF = $(if $(VIEWS),$(VIEWS)/$(DESIGN).lef)
 OWN_CHECK_SPARES ?=
 OWN_CHECK_EDITS ?=
 
+# Clock-pin slew limit in ps for every clock, mode and corner, given by release 1.5's
+# build beside the SDC's clock-path limits (none in the earlier releases' SDC)
+OWN_CHECK_CLOCK_SLEW ?=
+
 # Check and its arguments, one a line
 define OWN_CHECK_LIST
 scan_shift $(OWN_CHECK_NETLIST) $(OWN_CHECK_CHAINS)
@@ -27,7 +31,7 @@ abstract_tracks $(OWN_CHECK_LEF) $(OWN_CHECK_DEF)
 padding $(OWN_CHECK_DEF)
 floorplan_utilization $(OWN_CHECK_FLOORPLAN)
 pass_through $(OWN_CHECK_DEF)
-clock_slew $(OWN_CHECK_DEF)
+clock_slew $(OWN_CHECK_DEF)$(if $(OWN_CHECK_CLOCK_SLEW), --limit $(OWN_CHECK_CLOCK_SLEW))
 $(if $(OWN_CHECK_SPARES),spares $(OWN_CHECK_DEF) $(OWN_CHECK_CHAINS) $(OWN_CHECK_EDITS))
 endef
 export OWN_CHECK_LIST
