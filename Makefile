@@ -312,7 +312,8 @@ $(eval $(call content_stamp,picture_final,$(FINAL_DEF) flow/picture_layout.py))
 $(FINAL_PICTURE): $(STAMPS)/picture_final.sum
 	@mkdir -p $(LOGS)
 	$(PYTHON) flow/picture_layout.py --view layout --def $(FINAL_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
-		$(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) --out $@ 2>&1 | tee $(LOGS)/picture_final.log
+		$(if $(PICTURE_MARK),--mark $(PICTURE_MARK)) $(if $(PICTURE_MARK_CELLS),--mark-cells '$(PICTURE_MARK_CELLS)') \
+		--out $@ 2>&1 | tee $(LOGS)/picture_final.log
 	@test -s $@
 
 # Highlights are drawn only by the GUI, which runs offscreen here.
@@ -369,6 +370,15 @@ hold_on_setup: $(RESULTS)/12_finish.odb $(FINAL)/$(DESIGN)_slow.spef
 	HOLD_SETUP_SPEF=$(FINAL)/$(DESIGN)_slow.spef HOLD_SETUP_PATHS=100 HOLD_SETUP_REPORT=$(abspath $(HOLD_SETUP_REPORT)) \
 		$(PNR_RUN) scripts/hold_on_setup.tcl > $(LOGS)/hold_on_setup.log 2>&1 || { tail -n 5 $(LOGS)/hold_on_setup.log; exit 1; }
 	tail -n 1 $(HOLD_SETUP_REPORT)
+
+# Setup and hold of every SRAM clock gate's enable, on the final layout (release 1.5)
+GATE_ENABLES_REPORT := $(REPORTS)/gate_enables.rpt
+.PHONY: gate_enables
+gate_enables: $(RESULTS)/12_finish.odb $(FINAL)/$(DESIGN)_slow.spef $(FINAL)/$(DESIGN)_fast.spef
+	GATE_ENABLES_SLOW_SPEF=$(FINAL)/$(DESIGN)_slow.spef GATE_ENABLES_FAST_SPEF=$(FINAL)/$(DESIGN)_fast.spef \
+		GATE_ENABLES_REPORT=$(abspath $(GATE_ENABLES_REPORT)) \
+		$(PNR_RUN) scripts/power/gate_enables.tcl > $(LOGS)/gate_enables.log 2>&1 || { tail -n 5 $(LOGS)/gate_enables.log; exit 1; }
+	cat $(GATE_ENABLES_REPORT)
 
 # Hold endpoints and hold buffers by class at FF, before repair and on the final layout
 .PHONY: hold_classes

@@ -164,6 +164,8 @@ def layout_picture(args):
     print(f"picture_layout: {counts['cells']} cells and {counts['srams']} SRAMs drawn")
     if args.mark:
         image = mark_groups(image, box, args.def_file, args.mark)
+    if args.mark_cells:
+        image = mark_cells(image, box, args.def_file, args.mark_cells)
     write_png(image, args.out)
 
 
@@ -200,6 +202,44 @@ def mark_groups(image, box, def_file, prefix):
         for y_edge in (y0, y0 + 1, y1 - 1, y1):
             image[y_edge, x0:x1 + 1] = tint
     print(f"picture_layout: {len(groups)} groups of {prefix} cells outlined")
+    return image
+
+
+# Single cells whose names match a pattern (release 1.5's SRAM clock gates and their
+# buffers), each ringed on the finished picture
+def mark_cells(image, box, def_file, pattern_text):
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    wanted = re.compile(pattern_text)
+    units = None
+    found = []
+    in_components = False
+    with open(def_file) as reader:
+        for line in reader:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                in_components = False
+            if not in_components:
+                continue
+            match = pattern.match(line)
+            if match and wanted.search(match.group(1).replace("\\", "")):
+                found.append((float(match.group(3)) / units, float(match.group(4)) / units))
+    if not found:
+        fail(f"no cell matching {pattern_text} in {def_file}")
+    height, width, _ = image.shape
+    tint = colour("#00e5ff")
+    for x, y in found:
+        column = int((x - box.left) / box.width() * width)
+        row = int((box.top - y) / box.height() * height)
+        x0, x1 = max(column - 5, 0), min(column + 6, width - 1)
+        y0, y1 = max(row - 6, 0), min(row + 5, height - 1)
+        for x_edge in (x0, x0 + 1, x1 - 1, x1):
+            image[y0:y1 + 1, x_edge] = tint
+        for y_edge in (y0, y0 + 1, y1 - 1, y1):
+            image[y_edge, x0:x1 + 1] = tint
+    print(f"picture_layout: {len(found)} cells matching {pattern_text} ringed")
     return image
 
 
@@ -260,6 +300,7 @@ def main():
     parser.add_argument("--congestion")
     parser.add_argument("--width", type=int, help="pixels across, 640 for the layout and 800 for congestion by default")
     parser.add_argument("--mark", help="outline the groups of cells named PREFIXg<number>_...")
+    parser.add_argument("--mark-cells", help="ring every cell whose name matches this regular expression")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.width is None:

@@ -14,7 +14,8 @@ POWER_SIGNOFF_OUT ?= build/signoff/haarlem_alf-8k60-power
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) FLOW_GRADE="$(POWER_GRADE)" \
 	RTL_FILES=$(POWER_SRC)/rtl/files.f SDC_SOURCES="$(GRADE_SDC_SOURCES)" SYNTH_SDC_DIRS="/opt/signoff constraints" \
 	FLOW_SDC=constraints/$(GRADE)/flow.sdc VIEWS_SDC=constraints/$(GRADE)/func.sdc \
-	OWN_CHECKS_DIR=$(POWER_BUILD)/own_checks OWN_CHECK_SPARES=1 PICTURE_MARK=spare_
+	OWN_CHECKS_DIR=$(POWER_BUILD)/own_checks OWN_CHECK_SPARES=1 OWN_CHECK_CLOCK_SLEW=60 PICTURE_MARK=spare_ \
+	PICTURE_MARK_CELLS='^(sram_gate_(feed|buffer)|u_[a-z_]+[.]u_[a-z_]+ram[0-9]*[.]u_clock_gate[.])'
 
 ifneq ($(BUILD),$(POWER_BUILD))
 
@@ -27,7 +28,8 @@ endef
 
 .PHONY: power_src power_design power_function_checks power_synth power_place power_route power_final power_views \
 	power_own_checks power_views_check power_early_placed power_pictures power_named_paths power_hold_classes \
-	power_clock_latency power_path_excerpts power_proof power_proof_faults
+	power_clock_latency power_path_excerpts power_hold_on_setup power_proof power_proof_faults power_gate_enables \
+	power_early_power power_own_checks_faults
 
 power_src: $(POWER_SRC)/design.json
 power_design: $(POWER_DESIGN)
@@ -62,6 +64,20 @@ power_function_checks: $(POWER_SRC)/design.json $(POWER_DESIGN)
 	signoff run signoff/haarlem_alf_8k60_power.toml -D power_build=$(POWER_BUILD) -D metal_build=$(METAL_BUILD) \
 		--only design,bench --out $(CI_OUT)/power_function
 
+# Clock gate proof: every SRAM macro's clock pin rises at a core_clk edge exactly when
+# its chip enable was high before it, with scan_en at 0; and the same proof on each
+# planted fault, which it must fail
+POWER_PROOF := $(POWER_BUILD)/proof
+POWER_PROOF_FAULTS := $(wildcard power/proof/faults/*.patch)
+power_proof: $(POWER_SRC)/design.json
+	scripts/power/gate_proof.sh $(POWER_SRC) $(POWER_PROOF)/pass
+power_proof_faults: $(POWER_SRC)/design.json
+	status=0; \
+	for fault in $(POWER_PROOF_FAULTS); do \
+		scripts/power/gate_proof.sh $(POWER_SRC) $(POWER_PROOF)/$$(basename $$fault .patch) --fault $$fault || status=1; \
+	done; \
+	exit $$status
+
 # Layout stages, in the make of the release's own folder
 power_synth: $(POWER_SRC)/design.json
 	$(POWER_MAKE) synth
@@ -75,8 +91,14 @@ power_views: $(POWER_SRC)/design.json
 	$(POWER_MAKE) views
 power_own_checks: $(POWER_SRC)/design.json
 	$(POWER_MAKE) own_checks
+power_own_checks_faults: $(POWER_SRC)/design.json
+	$(POWER_MAKE) own_checks_faults
 power_views_check: $(POWER_SRC)/design.json
 	$(POWER_MAKE) views_check
+power_hold_on_setup: $(POWER_SRC)/design.json
+	$(POWER_MAKE) hold_on_setup
+power_gate_enables: $(POWER_SRC)/design.json
+	$(POWER_MAKE) gate_enables
 power_named_paths: $(POWER_SRC)/design.json
 	$(POWER_MAKE) named_paths
 power_hold_classes: $(POWER_SRC)/design.json
@@ -85,6 +107,16 @@ power_clock_latency: $(POWER_SRC)/design.json
 	$(POWER_MAKE) clock_latency
 power_path_excerpts: $(POWER_SRC)/design.json
 	$(POWER_MAKE) path_excerpts SIGNOFF_OUT=$(POWER_SIGNOFF_OUT) SIGNOFF_RUN=$(or $(POWER_SIGNOFF_RUN),r39)
+
+# Power before routing, on the placed and the tree-stage layouts, without clocks defined
+POWER_EARLY := $(POWER_BUILD)/early_power
+power_early_power: $(POWER_BUILD)/results/6_detail_place.def $(POWER_BUILD)/results/7_cts.odb
+	OWN_CHECK_ODB=$(POWER_BUILD)/results/7_cts.odb OWN_CHECK_DEF=$(POWER_BUILD)/results/7_cts.def \
+		$(PNR_RUN) scripts/signoff/odb_to_def.tcl > $(POWER_BUILD)/logs/cts_def.log 2>&1
+	POWER_BUILD=$(POWER_BUILD) METAL_BUILD=$(METAL_BUILD) scripts/power/early_power.sh \
+		$(POWER_BUILD)/results/6_detail_place.def $(POWER_EARLY)/placed
+	POWER_BUILD=$(POWER_BUILD) METAL_BUILD=$(METAL_BUILD) scripts/power/early_power.sh \
+		$(POWER_BUILD)/results/7_cts.def $(POWER_EARLY)/tree
 
 # CI: the release's layout through detailed placement and its early sign-off run
 power_early_placed: $(POWER_SRC)/design.json $(POWER_DESIGN)
