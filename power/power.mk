@@ -29,7 +29,7 @@ endef
 .PHONY: power_src power_design power_function_checks power_synth power_place power_route power_final power_views \
 	power_own_checks power_views_check power_early_placed power_pictures power_named_paths power_hold_classes \
 	power_clock_latency power_path_excerpts power_hold_on_setup power_proof power_proof_faults power_gate_enables \
-	power_early_power power_own_checks_faults
+	power_early_power power_own_checks_faults power_channel_drop
 
 power_src: $(POWER_SRC)/design.json
 power_design: $(POWER_DESIGN)
@@ -91,8 +91,13 @@ power_views: $(POWER_SRC)/design.json
 	$(POWER_MAKE) views
 power_own_checks: $(POWER_SRC)/design.json
 	$(POWER_MAKE) own_checks
+# The whole planted-fault set of the own checks, each planted in release 1.5's own layout,
+# netlist, chains, floorplan and placement
 power_own_checks_faults: $(POWER_SRC)/design.json
-	$(POWER_MAKE) own_checks_faults
+	tests/own_checks/run_faults.py $(POWER_BUILD)/final/$(DESIGN).def $(POWER_BUILD)/final/$(DESIGN).v \
+		$(POWER_BUILD)/results/scan_chains.txt $(POWER_BUILD)/results/1_floorplan.odb \
+		$(POWER_BUILD)/results/6_detail_place.def --base $(POWER_BUILD)/final/$(DESIGN).def \
+		$(POWER_BUILD)/results/scan_chains.txt
 power_views_check: $(POWER_SRC)/design.json
 	$(POWER_MAKE) views_check
 power_hold_on_setup: $(POWER_SRC)/design.json
@@ -117,6 +122,12 @@ power_early_power: $(POWER_BUILD)/results/6_detail_place.def $(POWER_BUILD)/resu
 		$(POWER_BUILD)/results/6_detail_place.def $(POWER_EARLY)/placed
 	POWER_BUILD=$(POWER_BUILD) METAL_BUILD=$(METAL_BUILD) scripts/power/early_power.sh \
 		$(POWER_BUILD)/results/7_cts.def $(POWER_EARLY)/tree
+
+# Static drop in the set-store column's pin channel (x 240 um to the column's west edge,
+# from the core's foot to the SRAM row's top), where two SRAM clock gates stand, against
+# the whole die, from the sign-off run's drop item at TT (0.7 V)
+power_channel_drop:
+	$(PYTHON) scripts/power/channel_drop.py --run $(POWER_SIGNOFF_OUT) --box 240 0 253.26 88 --supply 0.7
 
 # CI: the release's layout through detailed placement and its early sign-off run
 power_early_placed: $(POWER_SRC)/design.json $(POWER_DESIGN)

@@ -18,7 +18,8 @@ HOLD_CELL = re.compile(r"^HB\d")
 
 # Cells that the flow adds, by leaf name
 ADDED = [
-    ("clock tree buffers", re.compile(r"^(clkbuf|clkload|sram_clock|sram_gate_buffer|cfg_clk_match)")),
+    ("SRAM gate branches", re.compile(r"^sram_gate_(drive|repeater|feed|buffer)")),
+    ("clock tree buffers", re.compile(r"^(clkbuf|clkload|sram_clock|cfg_clk_match)")),
     ("hold cells", re.compile(r"^hold")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("scan enable tree", re.compile(r"^scan_enable_buffer")),
@@ -166,7 +167,7 @@ def main():
             groups[("clock tree", key)][2] += leakage
             continue
         added = next((label for label, pattern in ADDED if pattern.search(leaf) or pattern.search(name)), None)
-        if added == "clock tree buffers":
+        if added in ("clock tree buffers", "SRAM gate branches"):
             groups[("clock tree", added)][0] += internal
             groups[("clock tree", added)][1] += switching
             groups[("clock tree", added)][2] += leakage
