@@ -6,7 +6,8 @@ CI_OUT := build/ci
 
 # The includes after this one name the copies, so the recipe asks for them.
 patched_copies:
-	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(BASE_SRC)/design.json $(METAL_SRC)/design.json
+	$(MAKE) --no-print-directory $(ECO_SRC)/design.json $(BASE_SRC)/design.json $(METAL_SRC)/design.json \
+		$(POWER_SRC)/design.json
 
 function_checks:
 	signoff run signoff/haarlem_alf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off of releases 1.0, 1.1, 1.3 and 1.4, the 8-lane bench, the model, the
-# layout through detailed placement with its checks, equivalence and the early sign-off run, and the 8K60
-# grade's layout through detailed placement with its early sign-off run
+# Landing checks: function sign-off of releases 1.0, 1.1, 1.3, 1.4 and 1.5, release 1.5's clock gate proof,
+# the 8-lane bench, the model, the layout through detailed placement with its checks, equivalence and the
+# early sign-off run, and the layouts of the 8K60 grade and of release 1.5 through detailed placement with
+# their early sign-off runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -13,6 +14,8 @@ function_steps=(
   "eco_function_checks"
   "base_function_checks"
   "metal_function_checks"
+  "power_function_checks"
+  "power_proof"
   "lanes8_bench"
 )
 layout_steps=(
@@ -21,6 +24,7 @@ layout_steps=(
   "equiv_placed"
   "early_placed"
   "grade_early_placed"
+  "power_early_placed"
 )
 
 run_lane() {
