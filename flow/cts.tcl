@@ -324,16 +324,17 @@ estimate_parasitics -placement
 # a trunk net (a gate's clock pin counts as a register clock sink), and a drive buffer
 # beside the feed's driver takes the branch off the feed, with a repeater half way, since
 # the branches run 23 to 215 um from the upper tree near the north edge, and one buffer
-# gave 95 ps of slew at the far end at SS (release 1.5's third layout). Feed buffer, gate and output
-# buffer stand in a row west to east just north of their SRAM's halo, on the pin side, and
-# a row that meets a pass-through fence moves out of it. For the row's SRAMs that is
-# above the row; for the two lower SRAMs of the set store column it is inside the
-# column's pin channel, where release 1.4's SRAM clock buffers stood (an exception to the
-# rule that keeps gates and root buffers out of the channels, stated in the plan). They
-# are legalized before the feed is chosen. The feed, among the nets that drive the leaf
-# buffers nearest the spot and the nets above them, and the output buffer's size are
-# tried in turn: a pair whose slew at the macro pin at SS passes the bound is dropped, and
-# of the rest the pair whose SRAM clock arrives nearest its target at SS is kept.
+# gave 95 ps of slew at the far end at SS (release 1.5's fourth layout). Feed buffer,
+# gate and output buffer stand in a row west to east just north of their SRAM's halo, on
+# the pin side, and a row that meets a pass-through fence moves out of it. For the row's
+# SRAMs that is above the row; for the two lower SRAMs of the set store column it is
+# inside the column's pin channel, where release 1.4's SRAM clock buffers stood (an
+# exception to the rule that keeps gates and root buffers out of the channels, stated in
+# the plan). They are legalized before the feed is chosen. The feed, among the nets that
+# drive the leaf buffers nearest the spot and the nets above them, and the output
+# buffer's size are tried in turn: a pair whose slew at the macro pin at SS passes the
+# bound is dropped, and of the rest the pair whose SRAM clock arrives nearest its target
+# at SS is kept.
 proc sram_gate_fence {x0 y0 x1 y1} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {
@@ -349,7 +350,7 @@ proc sram_gate_fence {x0 y0 x1 y1} {
 # The branch to a gate row leaves its feed through a buffer of its own beside the feed's
 # driver, so that the feed carries one more buffer input and not the branch's wire: hung
 # on the feeds straight, the ten branches slowed the root net and put 51 ps on the
-# registers' mean insertion at SS (release 1.5's second layout).
+# registers' mean insertion at SS (release 1.5's third layout).
 proc feed_spot {net} {
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     foreach other [$net getITerms] {

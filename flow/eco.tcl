@@ -108,7 +108,7 @@ for {set round 1} {$round <= $route(eco_rounds) && [failing]} {incr round} {
 # Clock leaves on the trunk layers
 # The detailed router may take a clock leaf net that it routes again beside a round's nets
 # up to the trunk layers, past the layer range that the leaf nets keep (release 1.5's
-# first layout, one net on M6). Such a net loses its wire and is routed again alone,
+# second layout, one net on M6). Such a net loses its wire and is routed again alone,
 # at most twice; where none strays, nothing changes.
 proc stray_leaves {} {
     global rules
