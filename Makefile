@@ -422,12 +422,23 @@ include scripts/power/duty.mk
 # checksums, the sign-off command on the six configurations, the own checks and the views
 # against the block on the six layouts; each always runs, and any one failing fails the
 # target. The sign-off runs go one after the other, because two side by side came near
-# the machine's 48 GB and one was killed when other jobs shared it.
+# the machine's 48 GB and one was killed when other jobs shared it. The own checks and
+# views checks, which take a few threads and little memory, run beside them, one after
+# the other, into build/signoff/checks.log, which the target prints when both are done;
+# they took 40 of r37's 199 minutes.
 .PHONY: signoff released_defs released_defs_fault
 signoff: final views eco_final eco_views grade_final grade_views base_final base_views metal_synth metal_final metal_views \
 		power_final power_views
 	status=0; \
 	scripts/released_defs.sh $(RELEASED_DEFS) || status=1; \
+	mkdir -p build/signoff; \
+	( checks=0; \
+	  for target in own_checks eco_own_checks grade_own_checks base_own_checks metal_own_checks power_own_checks \
+		views_check eco_views_check grade_views_check base_views_check metal_views_check power_views_check; do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; checks=1; }; \
+	  done; exit $$checks ) > build/signoff/checks.log 2>&1 & \
+	checks_pid=$$!; \
 	signoff run signoff/haarlem_alf.toml -D build=$(BUILD) --out build/signoff/haarlem_alf || status=1; \
 	signoff run signoff/haarlem_alf_eco.toml -D build=$(BUILD) -D eco_build=$(ECO_BUILD) \
 		--out build/signoff/haarlem_alf-eco || status=1; \
@@ -439,18 +450,8 @@ signoff: final views eco_final eco_views grade_final grade_views base_final base
 		--out $(METAL_SIGNOFF_OUT) || status=1; \
 	signoff run signoff/haarlem_alf_8k60_power.toml -D metal_build=$(METAL_BUILD) -D power_build=$(POWER_BUILD) \
 		--out $(POWER_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory eco_own_checks || status=1; \
-	$(MAKE) --no-print-directory grade_own_checks || status=1; \
-	$(MAKE) --no-print-directory base_own_checks || status=1; \
-	$(MAKE) --no-print-directory metal_own_checks || status=1; \
-	$(MAKE) --no-print-directory power_own_checks || status=1; \
-	$(MAKE) --no-print-directory views_check || status=1; \
-	$(MAKE) --no-print-directory eco_views_check || status=1; \
-	$(MAKE) --no-print-directory grade_views_check || status=1; \
-	$(MAKE) --no-print-directory base_views_check || status=1; \
-	$(MAKE) --no-print-directory metal_views_check || status=1; \
-	$(MAKE) --no-print-directory power_views_check || status=1; \
+	wait $$checks_pid || status=1; \
+	cat build/signoff/checks.log; \
 	exit $$status
 
 # Final DEFs of releases 1.0 to 1.4 against r37's checksums, and the same check on a
