@@ -1179,3 +1179,265 @@ keeping base layers, ports, pins, pin order and outline and leaving V5 to M9
 unchanged. The goals are 0 cells added, removed, moved and resized, and at
 most 29 nets rerouted (the touched nets above, plus one for each hold delay
 cell). The goal counts touched nets, some of which end with no wire.
+
+Low-power revision (release 1.5)
+--------------------------------
+
+Release 1.5 is the 8K60 grade's next full-mask revision. It keeps release
+1.4's function (ERROR bit 5 included), the grade's clocks, port budgets and
+SRAMs, and release 1.4's outline, pins and pin order, so the chip's abstract
+stays the same. It holds the block to 64.0 mW on the sustained workload at TT
+and 855 ps, 20% below release 1.4's 80.29 mW, and it keeps release 1.3's
+spare groups and a revision field in tie pairs (release field 0x15), so it
+stays ready for a change of metal alone. Releases 1.0 to 1.4 keep their
+layouts.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The table splits release 1.4's sign-off power (r37, 80.29 mW) by group. It is
+written by ``scripts/power/power_table.py`` from the sign-off run's
+``power/instances.tsv``, with the registers' clock pins taken from
+``scripts/power/clock_pins.tcl``, which repeats the run's power session with
+every other pin of the registers and gates held still. The sign-off figure
+adds each SRAM's ``macro_mw`` (the specification's static-drop power, 25.94 mW
+in all) on top of the instances, so the macro rows carry it separately.
+A cell without a unit in its name is counted in the unit of its nearest named
+neighbour.
+
+==================================  =========  ===============================================
+group                               mW         made of
+==================================  =========  ===============================================
+SRAM ``macro_mw``                   25.94      2 x 4.42 + 5 x 2.76 + 3 x 1.10, fixed
+SRAM clock pins                     31.46      10 x 1.345 pJ a clock edge x 2 x 1.17 GHz
+SRAM other pins and leakage         1.44       1.29 of it leakage (128.9 uW a macro)
+clock tree buffers                  4.33       1,191 buffers, 10 of them SRAM buffers (0.19)
+register clock gates                0.26       356 gates
+register clock pins                 4.13       14,306 flops, by their clock pin alone
+registers, data and output          4.01       lanes 1.49, pass-through 0.92, costs 0.81
+combinational                       7.66       lanes 4.92, top level 1.09, pass-through 0.57
+port buffers and repair buffers     0.85
+hold cells                          0.19       hold buffers and the kit's delay cells
+scan enable tree, spares            0.02
+total                               80.29      r37's power_mw
+==================================  =========  ===============================================
+
+Leakage is 1.40 mW, 1.29 of it in the SRAMs, 0.077 in LVT cells and 0.030 in
+SLVT cells. The SRAM clock pins are the largest part that the design can move:
+each macro's view charges 1.345 pJ on every edge of its clock pin whether
+``ce_in`` is high or not, and every wrapper takes ``core_clk`` ungated.
+
+Duty on the workload
+~~~~~~~~~~~~~~~~~~~~
+
+``make power_duty`` runs the testbench's workload case on release 1.4's RTL
+copy at the grade's clocks and counts, from the first core clock edge after
+reset to the end of the run, the cycles in which each SRAM's chip enable is
+high, those in which it writes, and those in which any of its inputs changes.
+That window is the workload as the sign-off command runs it and measures
+power_mw over it: 42,820 cycles for four CTUs, boot loads, register accesses
+and the gaps between CTUs included, 10,705 cycles a CTU against the 9,496 of
+a CTU in a picture's steady state.
+
+==========================  ======  =======  ==========  ==========
+SRAM                        ce %    write %  inputs      clock pin
+                                             change %    after (mW)
+==========================  ======  =======  ==========  ==========
+``u_stat_ram0``             44.1    1.08     42.7        1.39
+``u_stat_ram1``             44.1    1.08     42.7        1.39
+``u_cand_ram0``             67.6    0.60     85.9        2.13
+``u_cand_ram1``             19.3    0.19     85.9        0.61
+``u_cand_ram2``             67.6    0.60     85.9        2.13
+``u_cand_ram3``             19.3    0.19     85.9        0.61
+``u_luma_set_ram``          0.93    0.23     2.05        0.03
+``u_chroma_set_ram``        0.06    0.01     0.83        0.00
+``u_fixed_ram``             2.09    0.11     2.80        0.07
+``u_class_map_ram``         2.39    0.26     3.27        0.08
+sum                                                      8.41
+==========================  ======  =======  ==========  ==========
+
+The statistics bank in use is read in most cycles of a CTU and the other one
+is written for 231 beats, so each bank is enabled 44% of the time over the
+run. The bank 0 table pair serves 78% of the table reads. The set-store SRAMs
+serve only gathers, boot loads and the register window. Their inputs change
+far more often than they are enabled, because address and write data are
+shared between banks.
+
+In a picture's steady state the statistics banks are enabled about 49.7% of
+the cycles each ((9,212 + 231) / 2 of 9,496), the bank 0 table pair about
+75.5% and the bank 1 pair about 21.5%, so the ten clock pins would draw about
+9.3 mW instead of 8.41, and the rest of the block's switching power rises in
+about the share of the cycles that the boot loads and gaps take (11%). By
+that reckoning the steady state draws about 2 to 4 mW more than the workload
+figure. It is an estimate from the duty figures, not a run: the goal is
+judged on the workload as the sign-off command measures it.
+
+Of the 192 register clock gates in the RTL, 106 are enabled in under 1% of
+the cycles, and the bits behind them are enabled 25.6% of the time on
+average. The netlist holds 356 gates, because the tree stage copies the gates
+of ``u_cost`` and ``u_cand_table`` near their registers (the 8K60 grade's
+gate copies). Only 157 register bits stand on ungated clocks (synchronizers
+and the gates' own control), so there is no large group of rarely loaded
+registers left to gate.
+
+Changes and expected savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================================  =========  ==========================================
+change                                      expected   from
+==========================================  =========  ==========================================
+clock gate in every SRAM wrapper, enabled   -23.05     31.46 - 8.41 mW of clock pin power
+by its chip enable
+the gates and the buffers of their          +0.1 to    ten gates and their branch buffers clocked
+branches                                    +0.3       in every cycle, output buffers at their
+                                                       macro's duty, in place of release 1.4's
+                                                       ten SRAM buffers (0.19 mW)
+total                                       about -23  57.2 mW expected, 6.8 mW under 64.0
+==========================================  =========  ==========================================
+
+Other changes were weighed and left out. Holding an idle SRAM's inputs still
+cannot show, because the views charge 0.013 pJ a data pin toggle (about 0.16
+mW over every data pin of all ten macros), and the lane and cost registers
+are already gated. The hold cells draw 0.19 mW in all, so fewer of them would
+save little; they stay where hold needs them. The clock tree buffers (4.33
+mW) are sized for the 60 ps slew limit, and a leaner tree would trade skew and
+slew for a fraction of that. Leakage in the standard cells is 0.11 mW, too
+little to pay for a Vt swap. The expected total leaves a margin of about 6.8
+mW for the difference between the new layout and release 1.4's. Every power
+figure here rests on the SRAMs' typical views, the only ones the kit has, so
+each is an estimate in that sense.
+
+On release 1.5's final layout the sign-off command gives 57.15 mW (r39), 6.85
+mW under the goal: the SRAM clock pins draw 8.42 mW against the 8.41 expected,
+and the gates with their branch buffers 0.35 mW, against release 1.4's ten
+SRAM buffers at 0.19 mW. The run record gives the table by group before and
+after.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock through ``alf_clock_gate``, with
+``enable`` on the wrapper's ``ce`` and ``scan_en`` on the gate's test enable,
+and with the gate's reset term tied low, because an SRAM has no reset to pass.
+The gate stands behind the wrapper's ports, as the RTL rules ask of every
+clock gate. Its latch is open while the clock is low, so the enable that the
+macro's ``ce_in`` sees at a rising edge is the one that opens the gate for
+that edge. Every access kind raises its wrapper's ``ce`` in the access cycle
+(ingest writes, lane reads, the gather's reads of the fixed filters, class
+map and stored sets and its writes into the candidate table, boot loads, and
+the register block's window reads and new-set writes), so the macro still
+takes an edge in every cycle that it is accessed. Between accesses the
+macro's output holds its last word instead of going unknown, and nothing
+reads it then.
+
+The clock gate proof (``make power_proof``, ``power/proof``) shows this on
+release 1.5's whole RTL copy, with ``scan_en`` held at 0 and nothing else
+assumed (no reset, any inputs, any start): at each of the ten macros the
+clock pin rises at a rising edge of ``core_clk`` exactly when ``ce_in`` was
+high before it, and at no other time. It is a k-induction proof of depth 4
+with its base case, on the kit gate's behavioural model. Two planted faults
+(``make power_proof_faults``) must fail it: the chroma set SRAM's gate enabled
+by the gather alone, without the window term, and the statistics gates
+always enabled. Release 1.5 holds no SRAM input still, so its macros see the
+address, write enable and write data of release 1.4's RTL, whose units it
+leaves as they are; the sign-off command's equivalence check compares the
+netlist with this RTL.
+
+In scan shift ``scan_en`` opens every gate, so the macros see every edge, as
+in release 1.4, and take whatever their chip enables say while the chains
+shift: their contents are lost in a scan test, as in release 1.4, and are
+loaded again after it (boot load and new sets). In capture and in functional
+mode the gates follow the chip enables. A fault on a gate's enable, its
+gated clock or the buffer behind it is not tested by scan, because the
+macros are black boxes to it.
+
+Each chip enable is a register output or a few gates from registers (one for
+the table and set SRAMs, two to three for the statistics banks), and the
+gate's clock pin arrives ahead of the registers' mean by the SRAM clock lead
+plus the delay of the gate and its output buffer. On release 1.5's final
+layout the enables' setup slack at the gates is 279 to 387 ps at SS and their
+hold slack 131 to 154 ps at FF (``make power_gate_enables``, r39): the enable
+is launched by the register tree after the gate's clock edge, so its hold
+holds by construction.
+
+Gate branches in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate cannot drive the macro directly. An ICGx1 on the 25 fF clock pin
+would give about 270 ps of slew at SS against the 60 ps limit, and about 130
+ps of delay, which would put the macro after the registers instead of 40 to
+100 ps ahead of them and reopen the SRAM inputs' hold. So the tree stage, in
+a step that only release 1.5's settings turn on (``cts(sram_gates)``), takes
+each gate's clock pin off before the tree is built and afterwards builds a
+branch for it:
+
+* a drive buffer (BUFx12f) beside the driver of the feed, the tree net that
+  puts the macro pin nearest its target, so that the feed carries one more
+  buffer input and not the branch's wire; hung on the feeds straight, the
+  branches slowed the root net and put 51 ps on the registers' mean
+  insertion at SS, which the input ports' budgets paid for;
+* a repeater of the same size half way, since the branches run 23 to 215 um
+  from the upper tree near the north edge, and one buffer gave 95 ps of slew
+  at the far end at SS;
+* a small buffer (BUFx4) ahead of the gate's clock pin, so that the branch
+  drives only buffer inputs and stays a trunk net on M6 and M7 (a gate's
+  clock pin counts as a register sink, and the net that carries one is a
+  leaf);
+* the gate, and a buffer of the tree's sizes between the gate and its macro,
+  whose size is tried with each feed; a pair whose slew at the macro pin at
+  SS passes 60 ps is dropped (every BUFx4 pair was), and of the rest the
+  pair whose pin arrives nearest the registers' mean less 50 ps at SS, on
+  placement estimates, is kept.
+
+The feed comes from the root or the first level of the tree for every
+SRAM, since the chain from feed to pin (drive buffer, branch, repeater, feed
+buffer, gate, output buffer and their wires) takes roughly 90 to 170 ps at
+SS on placement estimates: the root and first-level nets arrive at about 36
+and 114 ps, and the target was 206.9 ps. The lead, the
+skew and insertion over the registers and the slew at every tree pin are
+measured on the routed layout by the own clock checks. With the feed higher
+in the tree than release 1.4's SRAM buffers took, the common path that hold
+timing may credit is shorter, which adds a few ps of pessimism to the SRAM
+inputs' hold; hold repair covers it with its 8 ps margin, and the lead's
+lower bound of 40 ps is not changed for it.
+
+Feed buffer, gate and output buffer stand in a row just north of their
+SRAM's halo, on the pin side. A row that meets a pass-through fence moves out
+of it (the first statistics SRAM's row, by 11 um towards the core's middle),
+the rows are legalized before the feed is chosen, and the stage fails if a
+gate or buffer stands in a fence. For the eight SRAMs whose clock pins are at
+the top of the row that spot is above the row, outside the pin channels. The
+two lower SRAMs of the set-store column (``u_chroma_set_ram`` and
+``u_fixed_ram``) have their clock pins 60 and 30 um below the row top, inside
+the column's pin channel, and their rows stand there, as release 1.4's SRAM
+clock buffers did. That is an exception to the rule that keeps gates and
+root buffers out of the channels: a row at the top of the column would add
+that much clock wire along the channel, and the two gates are enabled in
+0.06% and 2.1% of the cycles, so the gated buffers behind them draw less at
+that spot than release 1.4's ungated buffers did. The sign-off command's
+static drop on release 1.5 covers the channel with the rest of the die.
+
+Flow changes for release 1.5 alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every change to synthesis, constraints, the tree and repair lives in files or
+settings that only release 1.5 reads, or in a step that does nothing where no
+release 1.5 setting or fault calls for it, so the earlier releases' netlists
+and DEFs do not move; ``make released_defs`` compares the five with r37's
+checksums. Release 1.5's synthesis reads the grade's port budgets and
+margins, which releases 1.2 and 1.3 were synthesized without (design review
+row 72), through a second SDC folder that only its build passes. The tree
+step for the gated branches is turned on by ``flow/settings/power/cts.tcl``,
+which only release 1.5's build reads. The repair stage's second pass over
+clock leaf nets that the router took up to M6 or M7 acts only where such a
+net exists, which it did on release 1.5 alone. Hold at every corner with the
+8 ps margin comes first; where a hold cell stands on a path with little setup
+slack it stays and is reported with its path (``make power_hold_on_setup``,
+the hold cells on the 100 worst setup paths at SS).
+
+Power before routing is judged as the sign-off command measures it, but on
+placement estimates (``make power_early_power``): the command's power item
+runs the workload on the placed or tree-stage netlist and writes every pin's
+activity before it stops for want of routed wire, and an own session at TT
+without clocks defined reads that activity, at least 95% of the pins
+covered, and adds the specification's ``macro_mw``.
