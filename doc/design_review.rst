@@ -710,11 +710,14 @@ Figures are at SS unless a row says otherwise.
        margin and scan files synthesis may not read from that folder, so
        release 1.2 and the base were synthesized without port budgets.
      - minor
-     - Left as is: reading them would change release 1.2's netlist, and the
-       base is synthesized as the grade is, so the two compare. The layout
-       flow and the sign-off command read the whole SDC.
+     - Left as is for releases 1.2 to 1.4: reading them would change
+       release 1.2's netlist, and the base is synthesized as the grade is, so
+       the two compare. The layout flow and the sign-off command read the
+       whole SDC. Answered for release 1.5 alone: its synthesis reads the
+       shared constraint folder as well, which only its build passes.
      - The synthesis logs of releases 1.2 and 1.3 (four warnings that a
-       sourced file was not read).
+       sourced file was not read) and release 1.5's, which has none of
+       them (r39).
 
 Metal-only change review
 ------------------------
@@ -991,3 +994,243 @@ registers, after RATE and after each window; the answers to writes of
 read-only words and windows, of the closed window and of a commit while it is
 closed; the gate mapping's algebra, term by term; the spare flop's scan
 shift; and the count of 27 touched nets with no clock net among them.
+
+Low-power revision review
+-------------------------
+
+Release 1.5's power plan (the section "Low-power revision (release 1.5)" of the
+plan) was reviewed once, by one reviewer who had no part in it, with the
+requirements, the plan's section and its locked limits, the project's
+documents, the SRAM wrappers and their units, the tree stage and the records,
+and the SRAM views. That reviewer read and ran nothing, and gave rows 101 to
+105 and the lesser points below. The section was then reviewed once more, by
+another reviewer with the requirements and the project's texts, the RTL
+patch, the tree step and the figures of release 1.5's first layout, working
+the cases that the plan lists through them; that review came after the RTL
+patch and the first layout had been built, not before the RTL as the plan's
+order asked, and gave rows 106 to 116. Rows 117 and 118 were found while
+building release 1.5. Figures are at SS unless a row says otherwise; r39 is
+release 1.5's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 101
+     - With a clock gate in each SRAM wrapper the grade's tree stage stops,
+       because an SRAM clock pin is no longer on ``core_clk``; relaxed, the
+       tree builder leaves the gate's one-sink net unbuffered, so an ICGx1
+       drives the 25 fF SRAM pin with about 270 ps of slew and the pin
+       arrives about 130 ps after the registers instead of 40 to 100 ps
+       ahead, which reopens the SRAM inputs' hold.
+     - serious
+     - A tree step behind ``cts(sram_gates)``, which only release 1.5's
+       settings set: each gate's clock pin comes off before the tree, and
+       after it each gate gets a branch of tree buffers and a buffer of the
+       tree's sizes at its macro, fed from the tree net that puts the macro
+       pin nearest its lead; lead and slew are measured at each macro pin.
+       The gates' places are stated against the pin-channel rule (row 112).
+     - The own clock-tree check (SRAM lead at SS at each macro pin) and the
+       own clock-slew check on release 1.5, the sign-off command's slack and
+       clock checks on its record run (r39).
+   * - 102
+     - A power estimate with the clocks defined gives every clock-network
+       pin the clock's full rate whatever the annotated activity, so a gated
+       SRAM clock shows no saving before routing.
+     - moderate
+     - Power before routing is judged in a session without clocks defined,
+       every pin annotated from a zero-delay workload run on the placed or
+       tree netlist, at least 95% covered; the sign-off command's figure on
+       the final layout decides.
+     - The expected against measured table of r39.
+   * - 103
+     - The plan's first duty figures were wrong: the statistics bank being
+       read is enabled in about 9,212 of 9,496 cycles a CTU, the bank 0 table
+       pair serves about 78% of the table reads, and the set-store SRAMs
+       serve boot loads and window accesses while the set update at picture
+       end touches none.
+     - moderate
+     - The savings rest on a duty table measured over the whole workload,
+       boot loads included (``make power_duty``).
+     - The plan's duty table and its window (row 109).
+   * - 104
+     - Reading the port budgets at synthesis, or a new tree or repair rule,
+       in files that the grade and release 1.3 also read would move release
+       1.2's and 1.3's netlists, and release 1.4's metal-only stage would run
+       on another base.
+     - serious
+     - Every release 1.5 change lives in files or settings that only
+       release 1.5 reads, or in a step that does nothing where no release
+       1.5 setting or fault calls for it; row 72 is answered for release 1.5
+       alone; make signoff compares the five earlier final DEFs with r37's
+       checksums.
+     - ``make released_defs`` (and ``released_defs_fault``, which fails on a
+       changed copy, r39). In r39 the development build of release 1.3 ran
+       the changed tree and repair stages again and their databases came out
+       identical, and releases 1.3 and 1.4 matched their checksums; the
+       clean make signoff that compares all five is still to run.
+   * - 105
+     - A hold rule keyed on setup slack would forbid a delay cell that hold
+       needs: release 1.3's worst setup path ends at a register whose D pin
+       carries one where a short path meets the long one.
+     - moderate
+     - Hold at every corner with its 8 ps margin comes first; a cell that
+       stays on a path with little setup slack is reported with its path
+       (``make power_hold_on_setup``, the hold cells on the 100 worst setup
+       paths at SS).
+     - That report in r39, and the sign-off command's slack check.
+   * - 106
+     - Hung straight on a tree net, a gate's clock pin makes that net a leaf
+       (a clock gate's clock pin counts as a register sink), so an upper
+       trunk net loses the trunk rule and M6 and M7, and the short net from
+       gate to buffer is taken for a trunk.
+     - serious
+     - A small buffer stands ahead of each gate's clock pin, so that the net
+       feeding it keeps only buffer inputs and stays a trunk; the gate's own
+       net to the output buffer is a trunk of 1.5 um.
+     - The own trunk check and the tree stage's count of trunk nets on
+       release 1.5 (r39).
+   * - 107
+     - The output buffer's size was chosen for arrival alone; a BUFx4 on the
+       25 fF pin gives about 86 ps of slew at SS, and the plan stated the
+       slew limit as if the own slew check read it, which it did not (no
+       clock-path limit in the SDC).
+     - moderate
+     - A pair of feed and size whose slew at the macro pin at SS passes 60
+       ps is dropped (every BUFx4 pair was, on each layout). The own
+       clock-slew check takes the specification's 60 ps on every clock pin
+       and tree pin at every corner for release 1.5 (``--limit``).
+     - The tree stage's log and the own clock-slew check (r39).
+   * - 108
+     - The first statistics SRAM's gate spot fell inside the
+       ``pass_through_in`` fence.
+     - moderate
+     - A gate row that meets a fence moves out of it (down where the rows
+       under the fence hold it, otherwise towards the core's middle); the
+       rows are legalized before the feed is chosen and the stage fails if
+       a gate or buffer stands in a fence.
+     - The tree stage's log and check on release 1.5 (r39, the row moved
+       11.08 um east).
+   * - 109
+     - The duty window includes the boot loads and the runs between CTUs
+       (42,820 cycles for four CTUs, 10,705 a CTU against 9,496), so the
+       saving is judged on a lighter mix than a picture's steady state.
+     - moderate
+     - The plan names the window, which is the workload as the sign-off
+       command runs it and measures power_mw, and adds an estimate for the
+       steady state.
+     - The plan's duty section.
+   * - 110
+     - The changes table gave 57.3 mW expected and 6.7 mW of margin, where
+       its own figures give 57.2 and 6.8, and it charged the gates' clock
+       pins at their macro's duty, although a gate's clock pin switches in
+       every cycle.
+     - minor
+     - The figures corrected; the gates' clock pins and the branch buffers
+       before them are charged at the full rate.
+     - The plan's changes table.
+   * - 111
+     - The enable's setup figure took each chip enable as one gate from a
+       register, while the statistics enables are two to three gate levels
+       deep.
+     - minor
+     - The plan gives the enables' worst setup slack at the gates from the
+       final layout.
+     - The gate enable paths in r39.
+   * - 112
+     - The gates of the two lower set-store SRAMs stand in the column's pin
+       channel, against the rule that keeps gates and root buffers out of
+       the channels, and the tree stage's comment said every gate stands
+       outside them.
+     - minor
+     - An exception stated in the plan, with its reason (the clock pins
+       are 30 and 60 um below the row top; a gate there draws less than
+       release 1.4's ungated SRAM buffers at the same spot) and the
+       channel's drop from the sign-off run; the comment corrected.
+     - The sign-off command's drop check on release 1.5 (r39).
+   * - 113
+     - The bench no longer catches a stale SRAM output: its macro model
+       makes the output unknown after a clock edge without ``ce_in``, and a
+       gated macro takes no such edge, so a read of an old word would pass.
+     - moderate
+     - The clock gate proof (``make power_proof``) shows that every macro
+       is clocked exactly in its chip enable's cycles, and its planted
+       faults (``make power_proof_faults``) fail. The units that read the
+       SRAMs are release 1.4's, whose bench ran with the unknown-output
+       model. No assertion yet checks that each output register loads only
+       in the cycle after its SRAM's chip enable; this stays open.
+     - The proof and its faults (r39); the open item in the README.
+   * - 114
+     - A mutant that forces a gate's enable high is caught only by the
+       proof, and the sign-off command's equivalence and RTL checks compare
+       with ``scan_en`` at 0 only.
+     - minor
+     - Stated; the proof's ``enable_high`` fault is that mutant.
+     - The proof's faults (r39).
+   * - 115
+     - In scan shift the gates open and the macros take every edge with
+       whatever chip enable the shifting registers give, so their contents
+       are lost, as in release 1.4; faults on a gate's enable, its gated
+       clock and the output buffer cannot be tested by scan, since the
+       macros are black boxes to it.
+     - minor
+     - Stated in the plan and the integration notes: the SRAMs are loaded
+       again after a scan test (boot load and new sets).
+     - The integration notes.
+   * - 116
+     - Texts: the ID table lacked 0x15 and 0xA1F0150C; the count of 192
+       gates in the RTL against 356 in the netlist was not explained; the
+       abstract's pins stay but its timing and clock arrival change; the
+       figures that rest on typical-only SRAM views were not marked as
+       estimates; the gather's writes into the candidate table were missing
+       from the access list.
+     - minor
+     - Each text corrected: the interface's ID table, the plan's power
+       section and the integration notes.
+     - Those texts.
+   * - 117
+     - Hung on the root net, the ten gate branches' wire slowed it and put
+       51 ps on the registers' mean insertion at SS (253 to 304 ps), which
+       took 41 ps from the input ports' budgets and left the third layout
+       9.8 ps short of setup at ``scan_en`` and ``dec_ready``.
+     - serious
+     - Each branch leaves its feed through a drive buffer beside the feed's
+       driver, so the feed carries one buffer input; the tree stage prints
+       the mean before and after the branches and takes its target again
+       after them.
+     - The tree stage's log (mean 253.1 ps before the branches and 265.9
+       after, release 1.5's final layout) and the finish timing (r39).
+   * - 118
+     - The detailed router took a clock leaf net that it routed again
+       during the repair rounds up to M6, past the leaf nets' layer range.
+     - moderate
+     - The repair stage routes a stray leaf net again alone, at most twice;
+       where none strays it changes nothing (release 1.3's repair database
+       came out identical with the step in).
+     - The repair stage's check of leaf layers on release 1.5 (r39).
+
+Lesser points of the first review, taken into the plan: holding idle SRAM
+inputs still and isolating idle operands cannot show in the figure (0.013 pJ a
+pin toggle; the lane and cost registers are already gated), so they left the
+list; power/instances.tsv folds ``macro_mw`` into each macro's total, so the
+split by pin is computed from the activity and the Liberty energies; a goal
+missed after three attempts gives a SIGNOFF OPEN release, since a
+``--release`` run allows nothing open; CI's last clean figure is 654 s.
+
+Checked and found sound by the first review: 31.5 mW of SRAM clock-pin
+energy, 25.94 mW of fixed ``macro_mw`` and 1.29 mW of macro leakage; every
+SRAM access kind raises its wrapper's chip enable in the access cycle, around
+both resets and in scan shift; the enables are registered or a few gates from
+a register, so their setup holds with the gate clocked well ahead of the
+registers; a six-configuration make signoff comes to about 4 hours; the ID
+value 0xA1F0150C. Checked and found sound by the second review: every access
+kind of each SRAM, the first access after a long idle, accesses back to back
+across banks, a core reset in mid-access and an access in the first cycle
+after it, a cfg reset alone with a window access passed to the core, the
+enables' setup (over 590 ps of slack on the first layout) and hold, and the
+lead as the own clock-tree check measures it.
