@@ -245,6 +245,67 @@ abstract are written for release 1.4 as for release 1.3, and its models ask
 the same extra hold at ``axi_arvalid`` as release 1.3's (Timing models at
 axi_arvalid).
 
+Release 1.5, the low-power revision
+-----------------------------------
+
+Release 1.5 is release 1.4's function (ERROR bit 5 included) at 855 ps, laid
+out anew on release 1.4's outline with the same pins and pin order, with a
+clock gate in front of each SRAM. The abstract's pins and blockages are those
+of release 1.4, which the release's sign-off checks against release 1.4's
+final DEF, so a top built for release 1.4 takes it without moving a wire at
+its boundary. Its timing models, its clock arrivals and its power are its own.
+What changes for the top:
+
+=================================  ======================  ================================
+item                               release 1.4             release 1.5
+=================================  ======================  ================================
+clocks, port budgets, SRAMs,       as above                the same
+supplies, reserved tracks
+outline, pins, pin order           release 1.3's           the same, checked by the
+                                                           release's sign-off against
+                                                           release 1.4's DEF
+ID register                        0xA1F0140C              0xA1F0150C
+power on the workload at TT        80.29 mW (r37)          57.15 mW (r39)
+placement, clock tree, routing     release 1.3's           new
+spare cells                        37 groups, 703 cells    35 groups, 665 cells, release
+                                                           field 0x15 in tie pairs
+scan chains                        24, 596 to 597 flops    24, 596 to 597 flops (new
+                                                           order)
+timing models                      release 1.4's           new, from release 1.5's layout
+=================================  ======================  ================================
+
+The four copies draw about 92.6 mW less than with release 1.4 on the
+workload, most of it in the SRAMs' clock pins. The static power for drop that
+the specification fixes for each SRAM (``macro_mw``) is unchanged, so the
+top's supply grid and drop budget stand as they are.
+
+The tree is new, so the top balances each copy to release 1.5's own arrival.
+From release 1.5's views (``make power_clock_latency``, run r39), in ps, clock
+port to register clock pins, derates off:
+
+======  =========  =========  =======  ========  =======
+corner  clock      registers  mean     earliest  latest
+======  =========  =========  =======  ========  =======
+SS      core_clk   13,198     261.2    221.5     295.7
+SS      cfg_clk    96         247.4    232.0     248.5
+SS      fab_clk    1,028      168.6    150.8     171.0
+TT      core_clk   13,198     193.7    164.4     225.4
+TT      cfg_clk    96         177.9    168.0     178.9
+TT      fab_clk    1,028      130.3    118.5     132.6
+FF      core_clk   13,198     156.7    133.1     187.2
+FF      cfg_clk    96         138.5    131.5     139.5
+FF      fab_clk    1,028      109.6    100.0     111.8
+======  =========  =========  =======  ========  =======
+
+The core_clk mean is 3.1 ps later than release 1.3's and 1.4's at SS, 0.8 ps
+at TT and 0.1 ps at FF. The SRAM clock pins lead the register mean by 56.9
+to 86.2 ps at SS on the views.
+
+A scan test still loses the SRAMs' contents, as in release 1.4: in shift the
+gates open and the macros take every edge with whatever chip enable the
+shifting registers give. After a scan test the SRAMs are loaded again (boot
+load and new sets) before the block runs.
+
 Views
 -----
 

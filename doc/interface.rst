@@ -187,6 +187,7 @@ release        ID[15:8]        ID
 1.0, 1.1, 1.2  0x01            0xA1F0010C
 1.3            0x13            0xA1F0130C
 1.4            0x14            0xA1F0140C
+1.5            0x15            0xA1F0150C
 =============  ==============  ==========
 
 All registers reset to zero on core reset except as noted.
