@@ -131,6 +131,10 @@ r37    9c88a3d    make signoff on a   +22.2     0.0       +6.0      92        0 
 r38    9c88a3d    release run on      +22.2     0.0       +6.0      n/a       0      SIGNOFF PASS, 30 passed,      ``r37_make_signoff.rst``
                   release 1.4 (r37                                                   nothing pending
                   build)
+r39    2a4d24d    release 1.5, the    +21.7     0.0       +7.6      536       0      57.15 mW (64.0), SIGNOFF      ``r39_release_1_5.rst``
+                  low-power                                                          PASS, 29 passed; own slew
+                  revision, to GDS,                                                  check fails, views open at
+                  views, sign-off                                                    axi_awvalid, axi_wvalid
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

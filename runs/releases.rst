@@ -6,6 +6,33 @@ which rebuilds every earlier release too. The README's table gives the main
 figures of each. This file keeps the longer account of each release, newest
 first.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 8K60 grade's low-power revision: release 1.4's function
+with a clock gate in each SRAM wrapper, enabled by the wrapper's chip enable
+with ``scan_en`` on its test enable, laid out anew on release 1.4's outline,
+pins and pin order with release 1.3's spare scheme and the release field 0x15
+in tie pairs (plan, Low-power revision (release 1.5)). Its function is
+release 1.4's patched copy with a power patch and an ID patch (``power/``),
+its layout the grade's flow with a tree step for the gated branches and a
+synthesis that reads the port budgets, both behind settings that only it
+reads. Its sign-off configuration is ``signoff/haarlem_alf_8k60_power.toml``,
+with the locked power limits (power_mw at most 64.0) and a frozen table that
+holds ports, pins, pin order and outline to release 1.4's final DEF. ``make
+power_final power_views`` builds it into ``build/8k60_power``.
+
+Its plan was reviewed twice, the second time after the RTL and first layout
+(design review rows 101 to 116), and rows 117 and 118 were found while
+building. On its fifth layout (r39, development build) the sign-off command
+gave **SIGNOFF PASS** (29 passed) with 57.15 mW on the workload, 23.14 mW
+less than release 1.4, setup +21.7 ps and hold +7.6 ps; the clock gate proof
+passed and its two planted faults failed it. The own checks passed but for
+the new clock-slew reading, which fails at the pass-through gates and at 12
+core_clk pins at SS, as release 1.4's layout does; the views check ends open
+at ``axi_awvalid`` and ``axi_wvalid`` with their rows listed. No clean ``make
+signoff`` of the six releases has run with it yet.
+
 Release 1.4
 -----------
 
