@@ -1032,7 +1032,7 @@ kind_commit | kind_rate)``
 clear enable of bits 0 to 4             ``_19894_``  INVx1 ``_46480_``                 M3
 ``access_wdata[5]``, inverted           ``_01193_``  the flop's QN                     M4
 ``core_reset``                          ``net5354``  INVx1 ``rebuffer5354``, a copy    M3
-                                                     of the reset tree beside the group
+                                                     of the reset tree by the group
 ``kind_error``                          ``_17120_``  INVx1 ``_43706_``                 M4
 ``access_write``, inverted              ``_16494_``  INVx1 ``_43080_``                 M2
 ``rsp_rdata[5]`` D                      ``_17319_``  INVx1 ``_43905_``                 M3

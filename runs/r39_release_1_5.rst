@@ -33,26 +33,26 @@ power_mw is 57.15 mW against the goal of 64.0 mW (6.85 mW under it), from
 the registers' clock pins from ``scripts/power/clock_pins.tcl``; the groups
 sum to each run's power_mw:
 
-==================================  =========  =========  ===========  ==========
-group                               1.4 (r37)  1.5 (r39)  expected     measured
-                                    mW         mW         change       change
-==================================  =========  =========  ===========  ==========
-SRAM ``macro_mw``, fixed            25.94      25.94      0            0
-SRAM clock pins                     31.46      8.42       -23.05       -23.04
-SRAM other pins and leakage         1.44       1.44       0            0
-clock tree buffers                  4.33       3.89                    -0.44
-SRAM gates and their branches       n/a        0.35       +0.1 to +0.3 +0.35
+==================================  =========  =========  =============  ==========
+group                               1.4 (r37)  1.5 (r39)  expected       measured
+                                    mW         mW         change         change
+==================================  =========  =========  =============  ==========
+SRAM ``macro_mw``, fixed            25.94      25.94      0              0
+SRAM clock pins                     31.46      8.42       -23.05         -23.04
+SRAM other pins and leakage         1.44       1.44       0              0
+clock tree buffers                  4.33       3.89                      -0.44
+SRAM gates and their branches       n/a        0.35       +0.1 to +0.3   +0.35
 (drive buffer, repeater, feed
 buffer, gate, output buffer)
-register clock gates                0.26       0.27                    +0.01
-register clock pins                 4.13       4.13                    0
-registers, data and output          4.01       4.00                    -0.01
-combinational                       7.66       7.69                    +0.03
-port and repair buffers             0.85       0.87                    +0.02
-hold cells                          0.19       0.13                    -0.06
-scan enable tree, spares            0.02       0.02                    0
-total                               80.29      57.15      about -23    -23.14
-==================================  =========  =========  ===========  ==========
+register clock gates                0.26       0.27                      +0.01
+register clock pins                 4.13       4.13                      0
+registers, data and output          4.01       4.00                      -0.01
+combinational                       7.66       7.69                      +0.03
+port and repair buffers             0.85       0.87                      +0.02
+hold cells                          0.19       0.13                      -0.06
+scan enable tree, spares            0.02       0.02                      0
+total                               80.29      57.15      about -23      -23.14
+==================================  =========  =========  =============  ==========
 
 Release 1.4's clock tree buffers include its ten ungated SRAM buffers (0.19
 mW); release 1.5's SRAM buffers stand behind the gates and are counted with
@@ -195,8 +195,8 @@ sign-off, record run                   SIGNOFF PASS, 29 passed (1,450 s)
 sign-off, release run                  SIGNOFF PASS, 30 passed, lock and record among them, nothing
                                        pending (3,005 s at ``-j 6``, other runs beside it)
 own checks                             11 of 12 passed; clock_slew failed (above)
-own checks' planted faults, on         18 of 18: every check fails on its planted fault (``make
-release 1.5's own files                power_own_checks_faults``)
+own checks' planted faults, on         18 of 18: every check fails on its planted fault
+release 1.5's own files                (``make power_own_checks_faults``)
 views check                            PASS at FF; OPEN at SS (setup at ``axi_awvalid``, model
                                        7.71 ps over, and ``axi_wvalid``, 9.81 ps) and TT
                                        (``axi_wvalid``, 3.67 ps), the three rows in
