@@ -135,6 +135,9 @@ r39    2a4d24d    release 1.5, the    +21.7     0.0       +7.6      536       0 
                   low-power                                                          PASS, 29 passed; own slew
                   revision, to GDS,                                                  check fails, views open at
                   views, sign-off                                                    axi_awvalid, axi_wvalid
+r40    101f1f2    make signoff on a   +21.7     0.0       +7.6      536       0      1.0 to 1.5: SIGNOFF PASS,     ``r40_make_signoff.rst``
+                  clean checkout,                                                    DEFs equal to r37 and r39;
+                  six releases                                                       exit 2 on 1.5's slew reading
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which
@@ -160,4 +163,6 @@ fan-out. The placed picture of r03 is ``haarlem_alf_placed.png``. The pictures
 of the r07 layout (``haarlem_alf_final.png``, ``haarlem_alf_clock_trees.png``
 and ``haarlem_alf_congestion.png``) are drawn by ``make pictures`` and described
 in ``r08_pictures_paths.rst``; they are generated files, committed with their
-scripts.
+scripts. The pictures of release 1.5's layout
+(``haarlem_alf_8k60_power_*.png``, the SRAM clock gates ringed in cyan) are
+drawn by ``make power_pictures`` and described in ``r39_release_1_5.rst``.

@@ -222,8 +222,8 @@ now agrees within 2.44 ps (SS), under the 2% bound.
 What is not done here
 ---------------------
 
-* No clean ``make signoff`` of all six releases has run; the five earlier
-  DEFs were compared only for releases 1.3 and 1.4 in this build.
+* The clean ``make signoff`` of all six releases is r40; this build compared
+  only releases 1.3 and 1.4 with their checksums.
 * No assertion checks that each register reading an SRAM loads only in the
   cycle after its chip enable (design review row 113).
 * The own clock-slew check fails on release 1.5 (above).

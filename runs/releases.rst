@@ -30,8 +30,12 @@ less than release 1.4, setup +21.7 ps and hold +7.6 ps; the clock gate proof
 passed and its two planted faults failed it. The own checks passed but for
 the new clock-slew reading, which fails at the pass-through gates and at 12
 core_clk pins at SS, as release 1.4's layout does; the views check ends open
-at ``axi_awvalid`` and ``axi_wvalid`` with their rows listed. No clean ``make
-signoff`` of the six releases has run with it yet.
+at ``axi_awvalid`` and ``axi_wvalid`` with their rows listed. One clean
+``make signoff`` of the six releases (r40, 10,151 s) rebuilt it to the same
+DEF and gave the same figures, with **SIGNOFF PASS** on all six
+configurations and the five earlier DEFs equal to r37's; the target ends
+with make's exit 2 on release 1.5's clock-slew reading. Release 1.5 is
+commit 101f1f2, the commit r40 was cloned from.
 
 Release 1.4
 -----------
