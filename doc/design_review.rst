@@ -1069,11 +1069,8 @@ release 1.5's run record.
        1.5 setting or fault calls for it; row 72 is answered for release 1.5
        alone; make signoff compares the five earlier final DEFs with r37's
        checksums.
-     - ``make released_defs`` (and ``released_defs_fault``, which fails on a
-       changed copy, r39). In r39 the development build of release 1.3 ran
-       the changed tree and repair stages again and their databases came out
-       identical, and releases 1.3 and 1.4 matched their checksums; the
-       clean make signoff that compares all five is still to run.
+     - ``make released_defs`` in the clean make signoff (r40): all five DEFs
+       equal r37's checksums; a changed copy fails the compare (r39).
    * - 105
      - A hold rule keyed on setup slack would forbid a delay cell that hold
        needs: release 1.3's worst setup path ends at a register whose D pin
