@@ -1,12 +1,13 @@
 # Release 1.5: the 8K60 grade's low-power revision, release 1.4's patched RTL with a
-# clock gate in every SRAM wrapper and the release field 0x15, laid out anew on release
-# 1.4's outline and pins with release 1.3's spare scheme, in a build folder of its own
+# clock gate in every SRAM wrapper, the release field 0x15, a gather that does not wait for
+# the output buffer and stat_ready low in reset, laid out anew on release 1.4's outline and
+# pins with release 1.3's spare scheme, in a build folder of its own
 
 POWER_BUILD ?= build/8k60_power
 POWER_SRC := $(POWER_BUILD)/src
 POWER_DESIGN := $(POWER_BUILD)/design.json
 POWER_STAMPS := $(POWER_BUILD)/stamps
-POWER_PATCHES := power/rtl.patch power/id.patch power/tb.patch power/model.patch
+POWER_PATCHES := power/rtl.patch power/id.patch power/repair.patch power/tb.patch power/model.patch
 POWER_GRADE := 8k60 base power
 POWER_SIGNOFF_OUT ?= build/signoff/haarlem_alf-8k60-power
 
