@@ -7,7 +7,8 @@ POWER_BUILD ?= build/8k60_power
 POWER_SRC := $(POWER_BUILD)/src
 POWER_DESIGN := $(POWER_BUILD)/design.json
 POWER_STAMPS := $(POWER_BUILD)/stamps
-POWER_PATCHES := power/rtl.patch power/id.patch power/repair.patch power/tb.patch power/model.patch
+POWER_PATCHES := power/rtl.patch power/id.patch power/repair.patch power/tb.patch power/model.patch \
+	power/repair_tb.patch power/repair_model.patch
 POWER_GRADE := 8k60 base power
 POWER_SIGNOFF_OUT ?= build/signoff/haarlem_alf-8k60-power
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench in Verilator with a chosen lane count and runs its cases.
 #
-#   tests/run_bench.sh [--lanes 8|12] [--build-only] [PLUSARGS ...]
+#   tests/run_bench.sh [--lanes 8|12] [--copy DIR] [--build-only] [PLUSARGS ...]
 #
 # Without PLUSARGS the runs are the bench plusargs of design.json. LANES 8 is built from a copy of
 # the top whose default is changed, because the bench never overrides the top's parameters.
+# --copy takes the RTL, bench, cases and design.json of a patched copy (build/8k60_power/src)
+# and builds beside it, in DIR/../tb.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,21 +14,28 @@ cd "$root"
 
 lanes=8
 build_only=0
+copy=
 runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
+    --copy) copy=$(cd "$2" && pwd); shift 2 ;;
     --build-only) build_only=1; shift ;;
     *) runs+=("$1"); shift ;;
   esac
 done
 
 threads=3
+source=.
 out=build/tb/lanes$lanes
+if [ -n "$copy" ]; then
+  source=$copy
+  out=$(dirname "$copy")/tb/lanes$lanes
+fi
 mkdir -p "$out/src" "$out/logs"
 
 # sources in compile order, with the top's LANES default replaced
-[ -f rtl/files.f ] || { echo "rtl/files.f is missing" >&2; exit 1; }
+[ -f "$source/rtl/files.f" ] || { echo "$source/rtl/files.f is missing" >&2; exit 1; }
 sources=()
 while read -r file; do
   file=${file%%#*}
@@ -39,17 +48,23 @@ while read -r file; do
     file=$out/src/haarlem_alf.sv
   fi
   sources+=("$file")
-done < rtl/files.f
+done < "$source/rtl/files.f"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module haarlem_alf_tb -Mdir "$out/obj" -j "$threads" --build-jobs "$threads" \
-  "${sources[@]}" tb/models/*.v tb/haarlem_alf_tb.sv > "$out/logs/build.log" 2>&1 \
+  "${sources[@]}" "$source"/tb/models/*.v "$source/tb/haarlem_alf_tb.sv" > "$out/logs/build.log" 2>&1 \
   || { tail -40 "$out/logs/build.log" >&2; exit 1; }
 [ "$build_only" = 1 ] && exit 0
 
+# a copy's design.json already points its runs at the copy's cases
 if [ ${#runs[@]} -eq 0 ]; then
-  [ -f design.json ] || { echo "no runs given and no design.json" >&2; exit 1; }
-  mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+  [ -f "$source/design.json" ] || { echo "no runs given and no design.json" >&2; exit 1; }
+  mapfile -t runs < <(python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' \
+    "$source/design.json")
+elif [ -n "$copy" ]; then
+  for n in "${!runs[@]}"; do
+    [[ ${runs[$n]} == *+cases=* ]] || runs[$n]="${runs[$n]} +cases=$copy/tests/cases/"
+  done
 fi
 
 # one run: pass when the last line is BENCH PASS and nothing failed
