@@ -56,19 +56,19 @@ haarlem_alf-8k60-metal,synth_cells,39857
 haarlem_alf-8k60-metal,timed_endpoints,47381
 haarlem_alf-8k60-metal,wire_length_um,648618
 haarlem_alf-8k60-power,bench_ctu_cycles,9496
-haarlem_alf-8k60-power,cell_area_um2,8968.38
+haarlem_alf-8k60-power,cell_area_um2,8992.39
 haarlem_alf-8k60-power,core_area_um2,39424.3
 haarlem_alf-8k60-power,die_area_um2,41262.6
 haarlem_alf-8k60-power,excepted_endpoints,12
 haarlem_alf-8k60-power,exceptions,5
-haarlem_alf-8k60-power,hold_slack_ns,0.007615
+haarlem_alf-8k60-power,hold_slack_ns,0.005663
 haarlem_alf-8k60-power,max_delays_ns,8.815
 haarlem_alf-8k60-power,period_ns,0.855
-haarlem_alf-8k60-power,power_mw,57.1519
-haarlem_alf-8k60-power,setup_slack_ns,0.021719
-haarlem_alf-8k60-power,synth_cells,40314
-haarlem_alf-8k60-power,timed_endpoints,47416
-haarlem_alf-8k60-power,wire_length_um,647299
+haarlem_alf-8k60-power,power_mw,57.7103
+haarlem_alf-8k60-power,setup_slack_ns,0.038955
+haarlem_alf-8k60-power,synth_cells,39823
+haarlem_alf-8k60-power,timed_endpoints,47429
+haarlem_alf-8k60-power,wire_length_um,652689
 haarlem_alf-eco,bench_ctu_cycles,9496
 haarlem_alf-eco,cell_area_um2,8772.95
 haarlem_alf-eco,core_area_um2,39424.3
