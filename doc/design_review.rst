@@ -840,11 +840,23 @@ was under way; the release's own layout was built after it.
    * - 83
      - A handshake can still complete at E1 to E4 of a reset window while the
        logic behind the port is already in reset, against the requirement
-       that no port accepts a transfer then.
-     - note
-     - Left as is. It is release 1.0's documented behaviour (the Resets
-       table), and release 1.4 does not change the slave.
-     - Not covered by a new test.
+       that no port accepts a transfer then. ``stat_ready`` is a register
+       that the synchronized reset clears only at the end of the reset's
+       first cycle, so a beat transfers at E3 and the ingest drops it.
+     - moderate
+     - From release 1.5 ``stat_ready`` is masked by the synchronized core
+       reset, so a beat may transfer at E1 and E2 only (E3 when the
+       synchronizer takes three edges). The AXI ready outputs are masked by
+       the cfg reset in every release. In a core reset alone the slave itself
+       is not in reset and answers an access taken as the core reset begins
+       with SLVERR. A mask by the core reset would time a core_clk edge half a
+       cfg_clk cycle before the port's edge onto an AXI output, which the
+       1,040 ps budget does not allow. Releases 1.0 to 1.4 keep the E1 to E4
+       window.
+     - ``reset_stream`` (release 1.5's bench): a core reset in mid-packet
+       with ``stat_valid`` held high. In every run of release 1.5's bench a
+       beat that transfers at E3 to R2 of a core reset fails, and
+       ``stat_ready`` must be low at E4 to R3.
    * - 84
      - Nothing at the ports tells whether an access whose handshake falls in a
        cfg reset's window reached the core, so bit 5's outcome there was not

@@ -250,7 +250,11 @@ Release 1.5, the low-power revision
 
 Release 1.5 is release 1.4's function (ERROR bit 5 included) at 855 ps, laid
 out anew on release 1.4's outline with the same pins and pin order, with a
-clock gate in front of each SRAM. The abstract's pins and blockages are those
+clock gate in front of each SRAM. Two port behaviours differ from release
+1.4. A picture's gather does not wait for room in the output buffer, so
+the new-set window opens while ``dec_ready`` holds records back, and
+``stat_ready`` is low from E4 of a core reset (interface specification,
+STATUS and Resets). The abstract's pins and blockages are those
 of release 1.4, which the release's sign-off checks against release 1.4's
 final DEF, so a top built for release 1.4 takes it without moving a wire at
 its boundary. Its timing models, its clock arrivals and its power are its own.
@@ -528,11 +532,11 @@ into a setup arc with the capture latency counted in, which allows the top
 about that much more (229 ps for ``core_rst_n`` at SS in r09). The top should
 keep the block's own bound from the SDC view on those wires.
 
-While its logic is in reset, a port's valid and ready outputs are held low.
-The windows in clock edges, the beats and words that may be lost, and how the
-AXI slave behaves during a core reset alone are in the interface
-specification's Resets section. After a core reset the configuration must be
-written again, while the SRAM contents are kept.
+A port's valid and ready outputs fall within the windows of the interface
+specification's Resets section. That section also gives the beats and words
+that may be lost, and how the AXI slave behaves during a core reset alone.
+After a core reset the configuration must be written again, while the SRAM
+contents are kept.
 
 ================  ============================================================
 output            during its domain's reset
@@ -540,8 +544,8 @@ output            during its domain's reset
 ``stat_ready``    low, and a partial packet is dropped
 ``dec_valid``     low, and buffered records are lost
 ``pt_out_valid``  low, and words in the two stages are dropped
-AXI ready         low in a cfg reset. In a core reset alone no handshake
-                  completes.
+AXI ready         low in a cfg reset. In a core reset alone no access is taken
+                  (interface specification, Resets).
 AXI valid         low in a cfg reset. In a core reset alone a response already
                   presented stays until it is taken.
 ================  ============================================================

@@ -5,6 +5,7 @@ This is what an integrator and a testbench see of ``haarlem_alf``: its ports,
 their protocols and reset windows, and the AXI4-Lite register map. Formats of
 the statistics packet and the decision record, and the rules for pictures,
 commits and the set ring, are in the specification's sections of those names.
+Where no figure is given, an event follows its cause within 24 core cycles.
 
 Ports
 -----
@@ -61,6 +62,7 @@ store, and a bank is freed when the sequencer has read its last statistics
 word. With two banks the ingest takes the next CTU while the current one
 runs, so ``stat_ready`` is low only while both banks hold CTUs. A beat's
 ``stat_data`` and ``stat_last`` are sampled with the transfer only.
+``stat_valid`` may fall again before its beat transfers.
 
 Decision stream
 ---------------
@@ -89,7 +91,7 @@ A word presented with ``pt_in_valid`` high is sampled at a rising fab_clk
 edge and appears on ``pt_out_valid`` and ``pt_out_data`` exactly two fab_clk
 cycles later: sampled at edge n, it is on the outputs from just after edge
 n+1 until edge n+2. There is no back-pressure. ``pt_out_data`` keeps the last
-word while ``pt_out_valid`` is low.
+word while ``pt_out_valid`` is low. A fab reset clears it to zero.
 
 AXI4-Lite
 ---------
@@ -122,8 +124,11 @@ falls between edges E0 and E1 and rises between edges R0 and R1.
 ============================  ========================================================
 port                          behaviour around its domain's reset
 ============================  ========================================================
-stat_ready                    A beat may still transfer at E1 to E4 and is then lost.
-                              Low at E5 to R3. High again by R6 (both banks are free).
+stat_ready                    A beat may transfer at E1 and E2, or at E3 when the
+                              synchronizer takes three edges, and is then lost. Low
+                              at E4 to R3. High again by R6 (both banks are free).
+                              Up to release 1.4 a beat may transfer at E1 to E4, and
+                              the port is low at E5 to R3.
 dec_valid                     Low at E5 to R3. Buffered records are lost.
 pt_out_valid                  Low at E5 to R4. A word sampled at E1 passes, at E2 or
                               R3 it may be dropped, at E3 to R2 it is dropped, and
@@ -139,11 +144,13 @@ The ranges allow for the synchronizer, which takes two or three edges
 depending on where the input changes.
 
 A core reset alone leaves the AXI slave running. While the core is in reset
-the slave takes no access: no AXI handshake completes from the fourth cfg_clk
-edge after ``core_rst_n`` falls until the first cfg_clk edge after it rises,
-and an access offered then is taken within five cfg_clk cycles. A response
-already presented (``axi_bvalid`` or ``axi_rvalid`` high) stays until it is
-taken. An access that was taken but not yet answered is answered SLVERR. All
+the slave takes no access: no access is taken (no address or write-data
+handshake) from the fourth cfg_clk edge after ``core_rst_n`` falls up to and
+including the first cfg_clk edge after it rises. Response handshakes complete
+as usual. An access offered then is taken within five cfg_clk cycles. A
+response already presented (``axi_bvalid`` or ``axi_rvalid`` high) stays until
+it is taken. An access that was taken but not yet answered is answered SLVERR.
+Such an access may or may not have been performed. All
 core registers return to their reset values, so the configuration must be
 written again (the SRAM contents, including the fixed filters, class map and
 stored sets, are kept, but the stored count is 0 after reset).
@@ -207,6 +214,14 @@ bit    meaning
 11     the active picture's commit had the new-set bit
 =====  ==================================================================
 
+Bits 7 and 31:12 read zero.
+
+Bit 2 rises when the picture's first CTU starts. That is at the end of its
+gather, or later when the output buffer already holds two records. It falls
+at the picture's set update, or at the missed set update. Up to release 1.4
+it rises at the end of the gather, which waits for room in the output buffer
+itself.
+
 ERROR
 ~~~~~
 
@@ -227,7 +242,8 @@ bit    event
 
 Bits 31:6 read zero, and bits 31:5 read zero up to release 1.3. Bit 5 is
 cleared like the others, by a write of 1 to it with WSTRB[0] set, and by core
-reset.
+reset. Bits 3 to 5 are set whatever the access's WSTRB. Bit 2 is set when the
+CTU starts, which up to release 1.4 is always at the end of its gather.
 
 COMMIT
 ~~~~~~
@@ -236,14 +252,16 @@ A write to COMMIT is accepted only while the new-set window is open. It
 latches the 24 programmed rate terms and the new-set-present bit for the next
 picture whose gather starts, and closes the window. Otherwise it is answered
 SLVERR at once and nothing changes. Any accepted write commits, whatever its
-strobes, but the new-set-present bit is taken only when WSTRB[0] is set.
+strobes, but the new-set-present bit is taken only when WSTRB[0] is set;
+without it the bit is 0.
 
 Memory windows
 ~~~~~~~~~~~~~~
 
 A 64-bit SRAM row takes two words (bits [31:0] at the lower address) and a
 128-bit row four. A write is a read-modify-write of the row, so it needs no
-order between words. Reads and writes of a window wait while a gather reads
+order between words. Every byte of a row is stored and read back, the unused
+ones included. Reads and writes of a window wait while a gather reads
 that SRAM (see Concurrent requests).
 
 ==============  ===================================  =============================================

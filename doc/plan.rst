@@ -259,7 +259,10 @@ one, writes the picture's new set into the new-set window, then writes the
 COMMIT register with the new-set-present bit. A commit is accepted only while
 the new-set window is open, so at most one commit is latched. The gather of a
 picture starts on the latest of three events: its first CTU is complete in
-the store, the previous picture's set update, and its own commit. At the
+the store, the previous picture's set update, and its own commit. Room in the
+output buffer is not one of them, so while ``dec_ready`` holds two records
+back the gather still runs and the window opens, and only the picture's first
+CTU waits. Up to release 1.4 the gather also waited for that room. At the
 gather's start the latched commit becomes the active configuration (rate terms
 and new-set bit) for the whole picture, and the latch empties.
 
@@ -325,8 +328,8 @@ LANES         passes  cycles     against the 4K120 budget (17,300)
 LANES of 9 to 11 needs three passes, as 8 does, so only 8 and 12 are built.
 CTUs run back to back when the next CTU is already in the store. The gather
 adds at most 6,000 cycles before the first CTU of a picture. The throughput
-figure is the mean over at least three CTUs of one picture, its start
-included.
+figure is the mean over the four CTUs of one picture, from the first beat of
+its first CTU to its last record.
 
 Pipeline
 --------
@@ -368,6 +371,8 @@ cfg_clk    1,886 ps  AXI4-Lite slave; core_clk divided by two from the same
 fab_clk    1,250 ps  the pass-through and its reset synchronizer only,
                      asynchronous to the other two
 =========  ========  ========================================================
+
+fab_clk may stop; only the pass-through and its reset use it.
 
 In shift mode all three clock ports are driven at 5.0 ns from one tester
 source and timed together.
