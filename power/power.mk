@@ -31,7 +31,7 @@ endef
 .PHONY: power_src power_design power_function_checks power_synth power_place power_route power_final power_views \
 	power_own_checks power_views_check power_early_placed power_pictures power_named_paths power_hold_classes \
 	power_clock_latency power_path_excerpts power_hold_on_setup power_proof power_proof_faults power_gate_enables \
-	power_early_power power_own_checks_faults power_channel_drop
+	power_early_power power_own_checks_faults power_channel_drop power_lanes8_cases
 
 power_src: $(POWER_SRC)/design.json
 power_design: $(POWER_DESIGN)
@@ -65,6 +65,11 @@ power_function_checks: $(POWER_SRC)/design.json $(POWER_DESIGN)
 	cd $(POWER_SRC) && $(PYTHON) model/test_model.py
 	signoff run signoff/haarlem_alf_8k60_power.toml -D power_build=$(POWER_BUILD) -D metal_build=$(METAL_BUILD) \
 		--only design,bench --out $(CI_OUT)/power_function
+
+# CI: release 1.5's own gather and reset cases at 8 lanes too; the rest of its bench runs at
+# 12 lanes, since three older cases expect the 12-lane ID or a 12-lane CTU time
+power_lanes8_cases: $(POWER_SRC)/design.json
+	tests/run_bench.sh --lanes 8 --copy $(POWER_SRC) "+test=window,gather_stall" "+test=reset_core,reset_stream"
 
 # Clock gate proof: every SRAM macro's clock pin rises at a core_clk edge exactly when
 # its chip enable was high before it, with scan_en at 0; and the same proof on each

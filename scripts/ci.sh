@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function sign-off of releases 1.0, 1.1, 1.3, 1.4 and 1.5, release 1.5's clock gate proof,
-# the 8-lane bench, the model, the layout through detailed placement with its checks, equivalence and the
+# Landing checks: function sign-off of releases 1.0, 1.1, 1.3, 1.4 and 1.5, release 1.5's clock gate proof
+# and its gather and reset cases at 8 lanes, the 8-lane bench, the model, the layout through detailed placement with its checks, equivalence and the
 # early sign-off run, and the layouts of the 8K60 grade and of release 1.5 through detailed placement with
 # their early sign-off runs
 set -uo pipefail
@@ -16,6 +16,7 @@ function_steps=(
   "metal_function_checks"
   "power_function_checks"
   "power_proof"
+  "power_lanes8_cases"
   "lanes8_bench"
 )
 layout_steps=(
