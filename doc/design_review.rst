@@ -1022,7 +1022,9 @@ the cases that the plan lists through them; that review came after the RTL
 patch and the first layout had been built, not before the RTL as the plan's
 order asked, and gave rows 106 to 116. Rows 117 and 118 were found while
 building release 1.5. Figures are at SS unless a row says otherwise; r39 is
-release 1.5's run record.
+the run record of release 1.5's first signed-off layout, and r41 that of its
+layout after the gather and ``stat_ready`` repairs, where the same checks
+were run again.
 
 .. list-table::
    :header-rows: 1

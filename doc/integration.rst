@@ -269,41 +269,41 @@ outline, pins, pin order           release 1.3's           the same, checked by 
                                                            release's sign-off against
                                                            release 1.4's DEF
 ID register                        0xA1F0140C              0xA1F0150C
-power on the workload at TT        80.29 mW (r37)          57.15 mW (r39)
+power on the workload at TT        80.29 mW (r37)          57.71 mW (r41)
 placement, clock tree, routing     release 1.3's           new
-spare cells                        37 groups, 703 cells    35 groups, 665 cells, release
+spare cells                        37 groups, 703 cells    39 groups, 741 cells, release
                                                            field 0x15 in tie pairs
-scan chains                        24, 596 to 597 flops    24, 596 to 597 flops (new
+scan chains                        24, 596 to 597 flops    24, 597 to 598 flops (new
                                                            order)
 timing models                      release 1.4's           new, from release 1.5's layout
 =================================  ======================  ================================
 
-The four copies draw about 92.6 mW less than with release 1.4 on the
+The four copies draw about 90.3 mW less than with release 1.4 on the
 workload, most of it in the SRAMs' clock pins. The static power for drop that
 the specification fixes for each SRAM (``macro_mw``) is unchanged, so the
 top's supply grid and drop budget stand as they are.
 
 The tree is new, so the top balances each copy to release 1.5's own arrival.
-From release 1.5's views (``make power_clock_latency``, run r39), in ps, clock
+From release 1.5's views (``make power_clock_latency``, run r41), in ps, clock
 port to register clock pins, derates off:
 
 ======  =========  =========  =======  ========  =======
 corner  clock      registers  mean     earliest  latest
 ======  =========  =========  =======  ========  =======
-SS      core_clk   13,198     261.2    221.5     295.7
-SS      cfg_clk    96         247.4    232.0     248.5
-SS      fab_clk    1,028      168.6    150.8     171.0
-TT      core_clk   13,198     193.7    164.4     225.4
-TT      cfg_clk    96         177.9    168.0     178.9
-TT      fab_clk    1,028      130.3    118.5     132.6
-FF      core_clk   13,198     156.7    133.1     187.2
-FF      cfg_clk    96         138.5    131.5     139.5
-FF      fab_clk    1,028      109.6    100.0     111.8
+SS      core_clk   13,207     250.3    215.2     268.0
+SS      cfg_clk    96         253.4    236.5     254.8
+SS      fab_clk    1,028      166.2    149.7     172.3
+TT      core_clk   13,207     184.8    158.5     200.3
+TT      cfg_clk    96         185.7    174.0     186.9
+TT      fab_clk    1,028      127.4    113.6     135.2
+FF      core_clk   13,207     149.0    126.9     163.3
+FF      cfg_clk    96         147.1    138.3     148.2
+FF      fab_clk    1,028      106.2    94.1      113.1
 ======  =========  =========  =======  ========  =======
 
-The core_clk mean is 3.1 ps later than release 1.3's and 1.4's at SS, 0.8 ps
-at TT and 0.1 ps at FF. The SRAM clock pins lead the register mean by 56.9
-to 86.2 ps at SS on the views.
+The core_clk mean is 7.8 ps earlier than release 1.3's and 1.4's at SS, 8.1
+ps at TT and 7.6 ps at FF. The SRAM clock pins lead the register mean by 49.1
+to 76.6 ps at SS on the views.
 
 A scan test still loses the SRAMs' contents, as in release 1.4: in shift the
 gates open and the macros take every edge with whatever chip enable the

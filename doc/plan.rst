@@ -1312,11 +1312,11 @@ mW for the difference between the new layout and release 1.4's. Every power
 figure here rests on the SRAMs' typical views, the only ones the kit has, so
 each is an estimate in that sense.
 
-On release 1.5's final layout the sign-off command gives 57.15 mW (r39), 6.85
+On release 1.5's final layout the sign-off command gives 57.71 mW (r41), 6.29
 mW under the goal: the SRAM clock pins draw 8.42 mW against the 8.41 expected,
 and the gates with their branch buffers 0.35 mW, against release 1.4's ten
-SRAM buffers at 0.19 mW. The run record gives the table by group before and
-after.
+SRAM buffers at 0.19 mW. The run records (r39 and r41) give the table by group
+before and after.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -1360,8 +1360,8 @@ Each chip enable is a register output or a few gates from registers (one for
 the table and set SRAMs, two to three for the statistics banks), and the
 gate's clock pin arrives ahead of the registers' mean by the SRAM clock lead
 plus the delay of the gate and its output buffer. On release 1.5's final
-layout the enables' setup slack at the gates is 279 to 387 ps at SS and their
-hold slack 131 to 154 ps at FF (``make power_gate_enables``, r39): the enable
+layout the enables' setup slack at the gates is 201.6 to 477.7 ps at SS and
+their hold slack 119.6 to 160.5 ps at FF (``make power_gate_enables``, r41): the enable
 is launched by the register tree after the gate's clock edge, so its hold
 holds by construction.
 
