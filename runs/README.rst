@@ -139,10 +139,10 @@ r40    101f1f2    make signoff on a   +21.7     0.0       +7.6      536       0 
                   clean checkout,                                                    DEFs equal to r37 and r39;
                   six releases                                                       exit 2 on 1.5's slew reading
 r41    ae09293    release 1.5 with    +39.0     0.0       +5.7      502       0      57.71 mW (64.0), SIGNOFF      ``r41_release_1_5_repair.rst``
-                  the gather and                                                     PASS, 29 passed; own slew
-                  stat_ready repairs,                                                check fails, views open at
-                  to GDS, views,                                                     axi_arvalid
-                  sign-off
+                  its port repairs,                                                  PASS, 29 and 30 passed
+                  to GDS, views,                                                     (release run); own slew
+                  sign-off                                                           check fails, views open at
+                                                                                     axi_arvalid
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

@@ -136,6 +136,8 @@ Checks
 check                                  result
 =====================================  ============================================================
 sign-off, record run                   SIGNOFF PASS, 29 passed (1,056 s)
+sign-off, release run                  SIGNOFF PASS, 30 passed, lock and record among them, nothing
+                                       pending (3,404 s at ``-j 4``, other runs beside it)
 own checks                             11 of 12 passed; clock_slew failed (below)
 views check                            OPEN at SS, TT and FF on the three listed rows: the models
                                        ask 5.14, 3.39 and 2.61 ps more hold at ``axi_arvalid``
@@ -166,8 +168,7 @@ clock-pin slew covers the 14,331 register clock pins, which is why it reads
 What is not done here
 ---------------------
 
-* The release run (``--release``) and the clean ``make signoff`` of this
-  commit are r42.
+* The clean ``make signoff`` of all six releases is r42.
 * No assertion checks that each register reading an SRAM loads only in the
   cycle after its chip enable (design review row 113).
 * The three older 8-lane failures on the patched copies, and the three mutant
