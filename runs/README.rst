@@ -143,6 +143,9 @@ r41    ae09293    release 1.5 with    +39.0     0.0       +5.7      502       0 
                   to GDS, views,                                                     (release run); own slew
                   sign-off                                                           check fails, views open at
                                                                                      axi_arvalid
+r42    da8238b    make signoff on a   +39.0     0.0       +5.7      502       0      1.0 to 1.5: SIGNOFF PASS,     ``r42_make_signoff.rst``
+                  clean checkout,                                                    DEFs equal to r37 and r41;
+                  six releases                                                       exit 2 on 1.5's slew reading
 =====  =========  ==================  ========  ========  ========  ========  =====  ============================  ==============================
 
 r22 and r23 ran from the work tree between c0292a5 and 689f8e8, which

@@ -34,8 +34,24 @@ at ``axi_awvalid`` and ``axi_wvalid`` with their rows listed. One clean
 ``make signoff`` of the six releases (r40, 10,151 s) rebuilt it to the same
 DEF and gave the same figures, with **SIGNOFF PASS** on all six
 configurations and the five earlier DEFs equal to r37's; the target ends
-with make's exit 2 on release 1.5's clock-slew reading. Release 1.5 is
-commit 101f1f2, the commit r40 was cloned from.
+with make's exit 2 on release 1.5's clock-slew reading. That layout is built
+at commit 101f1f2, the commit r40 was cloned from.
+
+Two faults were then found at its ports: with ``dec_ready`` low the next
+picture's gather waited for room in the output buffer, and ``stat_ready``
+took a beat at E3 of a core reset, which the ingest dropped. A third RTL
+patch (``power/repair.patch``) mends both, release 1.5's bench gained the
+``gather_stall`` and ``reset_stream`` cases and a check in every run, and the
+release was laid out again by the same flow (r41). Its record run gave
+**SIGNOFF PASS** (29 passed) with 57.71 mW, setup +39.0 ps and hold +5.7 ps;
+the own checks pass but for the clock-slew reading (90 pin readings over), and
+the views check ends open at ``axi_arvalid``'s hold, as in releases 1.3 and
+1.4, with its rows listed. One clean ``make signoff`` of the six releases
+(r42, 7,532 s) rebuilt it to the same DEF (``1c2f3547...``) with the same
+figures, with **SIGNOFF PASS** on all six configurations and the five
+earlier DEFs equal to r37's; the target ends with make's exit 2 on release
+1.5's clock-slew reading. Release 1.5 is commit da8238b, the commit r42 was
+cloned from.
 
 Release 1.4
 -----------
