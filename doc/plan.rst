@@ -283,10 +283,10 @@ commit had the new-set bit, the new-set slot becomes the newest stored set,
 grows by one up to 7. Without the bit the ring does not move.
 
 The new-set window addresses the slot that will be the new-set slot after any
-pending update: ``ns_slot + 1`` while the open picture's commit had the
-new-set bit and its update has not happened, otherwise ``ns_slot``. This slot
-is the same before and after the update, so a window access and the update
-may meet in either order.
+pending update: ``ns_slot + 1`` from the start of the gather of a picture
+whose commit had the new-set bit until that picture's set update, otherwise
+``ns_slot``. This slot is the same before and after the update, so a window
+access and the update may meet in either order.
 
 Example, with all slots in use: slots 0 to 6 hold stored sets, slot 0 the
 oldest, and slot 7 holds picture 5's new set. Gather 5 ends, the window opens
